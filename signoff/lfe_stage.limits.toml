@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[timing]
+max_slew_ns = 0.120
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.030]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
