@@ -1,0 +1,40 @@
+module line_buffet (
+  input  logic        clk,
+  input  logic [5:0]  bank_read,
+  input  logic [6:0]  read_row,
+  input  logic [5:0]  bank_write,
+  input  logic [6:0]  write_row,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] bank_rdata [6];
+  logic [5:0]  read_select;
+
+  for (genvar bank = 0; bank < 6; bank++) begin : g_bank
+    sram_128x64 u_sram (
+      .clk   (clk),
+      .ce    (bank_read[bank] | bank_write[bank]),
+      .we    (bank_write[bank]),
+      .addr  (bank_write[bank] ? write_row : read_row),
+      .wdata (write_data),
+      .rdata (bank_rdata[bank])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    read_select <= bank_read;
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int bank = 0; bank < 6; bank++) begin
+      if (read_select[bank])
+        read_data = read_data | bank_rdata[bank];
+    end
+  end
+
+  // a single-port bank can serve only one of the two in a cycle
+  no_read_write_collision: assert property (@(posedge clk) (bank_read & bank_write) == 6'd0);
+
+endmodule

@@ -1,0 +1,93 @@
+module out_pack (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+
+  input  logic        in_valid,
+  input  logic [7:0]  in_value,
+  input  logic [2:0]  in_byte,
+  input  logic        in_word_first,
+  input  logic        in_word_last,
+  input  logic        in_row_last,
+  input  logic        in_strip_last,
+
+  input  logic        word_start,
+  output logic        slot_free,
+
+  output logic        word_valid,
+  output logic [63:0] word_data,
+  output logic        word_last,
+  input  logic        word_pop,
+
+  output logic        strip_sent
+);
+
+  // assembly
+  logic [63:0] assembly;
+  logic [63:0] assembled;
+
+  always_comb begin
+    assembled = in_word_first ? 64'd0 : assembly;
+    assembled[8 * in_byte +: 8] = in_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      assembly <= assembled;
+  end
+
+  // two complete words, entry 0 is sent first
+  logic [1:0]  queue_count;
+  logic [63:0] queue_data [2];
+  logic        queue_row_last [2];
+  logic        queue_strip_last [2];
+  logic        push;
+
+  assign push = in_valid & in_word_last;
+
+  always_ff @(posedge clk) begin
+    if (word_pop) begin
+      queue_data[0] <= queue_data[1];
+      queue_row_last[0] <= queue_row_last[1];
+      queue_strip_last[0] <= queue_strip_last[1];
+    end
+    if (push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && word_pop)) begin
+        queue_data[0] <= assembled;
+        queue_row_last[0] <= in_row_last;
+        queue_strip_last[0] <= in_strip_last;
+      end
+      else begin
+        queue_data[1] <= assembled;
+        queue_row_last[1] <= in_row_last;
+        queue_strip_last[1] <= in_strip_last;
+      end
+    end
+  end
+
+  assign word_valid = queue_count != 2'd0;
+  assign word_data = queue_data[0];
+  assign word_last = queue_row_last[0];
+
+  // a word is reserved when its first channel is issued, so the requantizer never overruns the queue
+  logic [1:0] reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      reserved <= '0;
+      strip_sent <= 1'b0;
+    end
+    else begin
+      queue_count <= queue_count + {1'b0, push} - {1'b0, word_pop};
+      reserved <= reserved + {1'b0, word_start} - {1'b0, word_pop};
+      if (start)
+        strip_sent <= 1'b0;
+      else if (word_pop & queue_strip_last[0])
+        strip_sent <= 1'b1;
+    end
+  end
+
+  assign slot_free = ~reserved[1];
+
+endmodule

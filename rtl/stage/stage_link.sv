@@ -1,0 +1,63 @@
+module stage_link (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [9:0]  credit_load,
+
+  input  logic [63:0] up_data,
+  input  logic        up_valid,
+  output logic [63:0] fill_data,
+  output logic        fill_valid,
+
+  input  logic [9:0]  dn_credit,
+  input  logic        word_valid,
+  input  logic [63:0] word_data,
+  input  logic        word_last,
+  output logic        word_pop,
+  output logic [63:0] dn_data,
+  output logic        dn_valid,
+  output logic        dn_last,
+  output logic [9:0]  credit_count
+);
+
+  // up link
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_valid <= 1'b0;
+    else
+      fill_valid <= up_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    fill_data <= up_data;
+  end
+
+  // down link, sent only while the consumer has room
+  logic [9:0] credit_in;
+
+  assign word_pop = word_valid & (credit_count != 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+      credit_count <= '0;
+      dn_valid <= 1'b0;
+      dn_last <= 1'b0;
+    end
+    else begin
+      credit_in <= dn_credit;
+      if (start)
+        credit_count <= credit_load;
+      else
+        credit_count <= credit_count - {9'd0, word_pop} + credit_in;
+      dn_valid <= word_pop;
+      dn_last <= word_pop & word_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_pop)
+      dn_data <= word_data;
+  end
+
+endmodule
