@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan of Dalibarda-LFE was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Each row below gives a failing case, its
+severity, the fix now in the specification, and the test or run that exercises it.
+Rows R1 to R15 and S1 to S5 come from two reviews of the plan. Rows from R16 on were
+found in the plan's derivations. Testbench runs are named by their ``+test=``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The buffet SRAMs are single-port. With a read in each cycle, a fill due in cycle
+       t+3 lands on the bank being read, about one fill in three in the 3x3 workload
+       and 63 of 64 pixels in a 1x1 layer fed at full rate.
+     - serious
+     - Each buffet word is read once into a holding register. Fills pass a two-word
+       write buffer that writes when its bank is free, and a read of a buffered word
+       is served from the buffer (see S1 for a full buffer).
+     - pipeline model, ``+test=mixed`` with a full buffet and a 1x1 layer at full rate,
+       bench assertion that no bank is read and written in one cycle
+   * - R2
+     - A read beyond the occupancy or a shrink larger than it was an error. A 3x3 layer
+       feeding a 1x1 stride-2 layer shrinks 4 words with 2 filled, and the first read
+       of each strip finds occupancy 0, so a legal chain stops in its first row.
+     - serious
+     - Such reads and shrinks stall ``window_seq`` until the words are filled. Only a
+       request beyond the capacity or a fill without credit is an error.
+     - message and pipeline models, ``+test=mixed`` (3x3 then 1x1 stride 2, and 1x1
+       then 5x5 stride 2), ``+test=protocol``
+   * - R3
+     - Credits were single pulses, but a shrink releases 2 words per 16-channel pixel
+       and 256 at a stride-2 row change, so the later credits miss the 4-cycle loop.
+     - serious
+     - ``up_credit[9:0]`` and ``dn_credit[9:0]`` carry a count, which the counter adds
+       in one cycle.
+     - bench assertion of the 4-cycle loop on each link in ``+test=mixed``, with a
+       stride-2 row change, pipeline model
+   * - R4
+     - With the up-link and down-link pins near one common corner, one link of each
+       stage was about 115 um long, and the pins stay frozen for B0.
+     - serious
+     - Up link near the north-west corner, down link near the south-east, weights and
+       configuration near the south-west, with stage 0 MY, stages 1 and 2 R0 and stage
+       3 MX.
+     - floorplan check in CI (pin sides, orientations), link wire lengths in the placed
+       top's run record
+   * - R5
+     - With 12 to 15 lanes a 16-channel layer takes two passes (288 cycles), which is
+       not proportional scaling.
+     - serious
+     - 16 lanes are expected. Fewer lanes only with the lanes shared across the 16
+       accumulators (192 cycles at 12) and a revised goal.
+     - trial synthesis cell counts in runs/, figure of ``+test=workload``
+   * - R6
+     - A ``wgt_tready`` that depends on ``wgt_tdest`` in the same cycle leaves
+       1,000 - 500 - 550 - 30 = -80 ps for its path.
+     - serious
+     - All ready outputs are registered. The weight loader has a two-entry skid buffer,
+       and one beat may be accepted after a stall begins.
+     - top port timing at SS in the placed and signed-off runs, ``+test=weights`` with
+       weights held off
+   * - R7
+     - Gated accumulators and requantizer get no clock during reset, so their valid
+       bits stay unknown and a junk pixel can leave at the first start. An idle stage
+       also stopped its scan chains in shift mode.
+     - serious
+     - The clock gate's enable is ORed with the domain's reset and its SE pin takes
+       ``scan_en``. Valid bits stay on the ungated clock.
+     - four-state simulation after reset (no unknown control output), scan shift
+       simulation through all chains with idle stages
+   * - R8
+     - At reset assertion a registered ``pix_tready`` or ``reg_ack`` stays 1 until the
+       next edge. At release the top can accept a weight beat that a stage still in
+       reset then clears.
+     - serious
+     - Ready, valid and acknowledge outputs are forced low by the synchronizer output,
+       which asserts at once. The top opens its ports only after all stages report
+       that it left reset, and the minimum reset length includes the pipeline.
+     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_min``, each asserting
+       the reset in each cycle of a transfer and accessing the port in the first cycle
+       after release
+   * - R9
+     - A start can reach a stage while its weights are still being written, so the
+       layer runs on a mix of old and new weights, and beats accepted after the start
+       reach the weight SRAM while the lanes read it.
+     - serious
+     - A weight lock for each stage in the top. A stage starts only after the last
+       beat of its packet is written, and no beat for it is accepted from its start on
+       (extended by S3).
+     - ``+test=weights`` with weights sent to a busy stage and a start in the middle of
+       a packet
+   * - R10
+     - Unpadded layers shrink the rows (64, 62, 60, 58, 56), so cycles per pixel
+       counted at stage 3 read about 159 while each stage works at 144.
+     - serious
+     - The figure is the steady-state feature row period divided by the output width
+       of stage 0, which sets the row period.
+     - ``+test=workload`` printing ``FIGURE cycles_per_pixel``
+   * - R11
+     - A pin channel of 7 um leaves no room for the M5 supply straps that cross it.
+     - minor
+     - About 10 um for each buffet pin channel.
+     - congestion map and global route overflow of the placed partition in its run
+       record
+   * - R12
+     - An input band of 45 um cannot hold the 42 um SRAM with its halo and the edge
+       margin.
+     - minor
+     - The band is 52 um.
+     - floorplan check in CI
+   * - R13
+     - Raising the capacity to whole rows does not give a row of run-ahead for a 5x5
+       layer of 9 or 10 channels (640 words against a span of 522).
+     - minor
+     - The claim is dropped. The capacity is the span rounded up to whole rows within
+       768 words, and the throughput rule is a bound for such layers.
+     - message model at the largest span, ``+test=mixed`` with a 5x5 layer of 10
+       channels, ``+test=illegal`` with 11 channels
+   * - R14
+     - Registering all partition inputs would register ``scan_en``, so the enable
+       lags the chains by a cycle and the case value set at the port stops at that
+       register.
+     - minor
+     - The clock, ``scan_en``, ``scan_mode`` and the scan ports are not registered at
+       the partition boundary.
+     - scan shift simulation through all chains, early sign-off of the shift mode
+   * - R15
+     - The plan named the SRAM outputs as the longest paths, but an 8x8 multiplier
+       with the stock adder map missed 800 ps after placement on this kit, and the
+       requantizer's 32 by 16 multiply is larger.
+     - minor
+     - Multiply and accumulate are separate pipeline stages, the requantizer is
+       pipelined over at least two stages, and the SLVT share goes to the multiplies.
+     - placed timing at SS with the worst paths in the run record, SLVT share script
+   * - S1
+     - The two-word write buffer overflows when fills arrive in each cycle while reads
+       keep its bank busy. In a 1x1 layer of one channel fed at full rate, head and
+       tail share a bank and a third fill arrives with both entries waiting.
+     - serious
+     - When the buffer is full the write wins the bank and the read waits one cycle.
+       The next buffet word is prefetched into the holding register.
+     - pipeline model, ``+test=mixed`` with a one-channel 1x1 layer at full rate,
+       ``+test=protocol``
+   * - S2
+     - Nothing stops the lanes while the requantizer or the down link is busy. A 1x1
+       layer of 1 to 16 channels completes a pixel in each cycle while the requantizer
+       needs 16, so accumulators are overwritten, and a stalled ``feat_tready`` loses
+       pixels the same way.
+     - serious
+     - A result register after the accumulators. ``window_seq`` stalls before
+       completing a pixel while it is occupied, and cycles per pixel are the maximum
+       of the lane, requantizer and link times.
+     - ``+test=backpressure``, ``+test=mixed`` with 1x1 layers, ``+test=workload``
+   * - S3
+     - Weights for the next run can replace those of a run already requested. After
+       the start of a run is acknowledged, a packet for a stage that the window
+       controller has not yet locked is written and the run uses it.
+     - serious
+     - The start is acknowledged only after all four weight stores are locked, and the
+       locks are held until the run's last strip ends.
+     - ``+test=weights``, ``+test=regs`` for the timing of the start's acknowledge
+   * - S4
+     - Reloading the credit counters at a strip start overfills a consumer that still
+       holds words of the previous strip, because the producer then sends a full
+       capacity on top of them.
+     - serious
+     - A strip starts only when all stages are done, which includes an empty buffet and
+       all credits returned. Both protocol models include a restart.
+     - message and pipeline models with a restart, ``+test=workload`` over several
+       strips, ``+test=backpressure``
+   * - S5
+     - No clock insertion budget spans the two levels. If the top balances only to the
+       partitions' clock pins, the partition registers lag the top's link registers
+       by the partition's insertion (about 75 ps at FF), and the top needs about
+       70 ps of hold delay on each of 4 x 292 partition inputs, about 600 um2 or 40% of
+       its cell area against the 8% limit.
+     - serious
+     - Insertion targets for both levels and the partition pin delays are set before
+       hardening, derived from the 420 ps output budget (Design specification, section
+       Clock insertion).
+     - clock tree run records of both levels with insertion and skew, flat timing
+       script, hold buffer share script, port skew in sign-off
+   * - R16
+     - ``sts_done`` is held until the next start and returns through registers. After
+       the start of strip n+1 in cycle t, the window controller still sees done from
+       strip n for the round trip and starts strip n+2 at once, reloading the credits
+       as in S4. With extra bus registers for the far stages 0 and 3, the stages would
+       also start in different cycles.
+     - serious
+     - The configuration, start and weight buses of all stages pass the same number of
+       registers. The window controller ignores stage status for a guard interval
+       longer than the round trip after each start.
+     - ``+test=workload`` over several strips, checking the words of each strip, bench
+       assertion that no ``ctl_start`` reaches a busy stage
+   * - R17
+     - The SRAMs need 50 ps of hold on all inputs at all corners. With the platform's
+       hold buffer alone (BUFx2, about 11 ps at FF), three per SRAM input and two per
+       boundary input put 147 um2 of hold buffers in the top after B0, 9.7% of its
+       estimated cell area against the 8% limit.
+     - serious
+     - SRAM clock pins are balanced with the flops that drive them, and hold repair may
+       use the HB hold cells (about 28 ps for 0.087 um2), which gives 75 um2 or 5.0%.
+     - hold buffer share script on A0 and after the B0 ECO, the ECO's run record
+   * - R18
+     - Stacked banks share the channel along their column. A column of three sends 286
+       wires past its last bank, 13.7 um of M5 tracks, more than the 10 um channel.
+     - minor
+     - The banks of a column share one write data bus, and the channel is routed on
+       M3 and M5, which take 5.9 um.
+     - floorplan check in CI (channel widths), congestion map and global route overflow
+       of the placed partition
+
+The partition area, the port budgets against registered ports and the IR-drop split
+were recomputed and needed no change.

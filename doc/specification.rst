@@ -1,0 +1,839 @@
+Design specification
+====================
+
+Dalibarda-LFE runs the first four convolution layers of a network depth first on
+64-pixel-wide strips. Each layer runs in one of four identical stages, numbered 0 to 3
+in data-flow order. Stage 0 reads pixels from the input staging memory and stage 3
+writes the output staging memory. The engine is built in ASAP7 for 1.0 GHz at the SS
+corner (0.63 V, 100 C) and is implemented in two levels. The stage partition
+``lfe_stage`` is hardened once and placed four times. The top ``lfe_top`` holds the
+window controller, the staging memories, the weight loader and the register port.
+
+In this specification a word is 64 bits and a weight word is 128 bits. A pixel carries
+up to 16 INT8 channels in P = ceil(Cin / 8) words. The ports, registers and stream
+formats are specified in Interfaces and registers, and the buffet and credit rules in
+Buffet and credit protocol.
+
+Data flow
+---------
+
+Layers
+~~~~~~
+
+Each stage computes one layer with kernel k (1, 3 or 5), stride s (1 or 2), Cin input
+channels and Cout output channels (1 to 16 each). Layers are unpadded across the strip,
+because zero padding at a seam between strips would give wrong features. A 3x3 layer
+therefore turns a 64-pixel row into 62 pixels, and the host supplies overlapping
+strips. The widths and row counts of the stages follow from ``STRIP`` and the layer
+registers as given in Interfaces and registers, section Geometry.
+
+A layer is legal when k^2 x Cin is at most 256 (the weight store holds 256 weight words)
+and Cout is at most 16. A 5x5 layer can therefore have at most 10 input channels. The
+window controller refuses an illegal configuration with ``CFG_ERROR`` and does not start
+the chain.
+
+Stage datapath
+~~~~~~~~~~~~~~
+
+The line buffet holds the input rows of the stage's layer. ``window_seq`` reads each
+buffet word once into a holding register and broadcasts one activation from it per
+cycle to the multiply-accumulate lanes. Lane l computes output channel l, and each
+cycle also reads one weight word, which holds the 16 weights of one (ky, kx, ci)
+position. After k^2 x Cin cycles the accumulators hold one output pixel. The pixel is
+copied into a result register, which frees the lanes for the next pixel. The
+requantizer takes one channel per cycle from the result register, and ``out_pack``
+forms the INT8 results into words for the down link. ``window_seq`` stalls before it
+completes a pixel while the result register is still occupied. A slow requantizer or
+a stalled down link then holds the lanes instead of losing a pixel.
+
+Line buffet
+~~~~~~~~~~~
+
+The buffet is a circular store of 768 words in six single-port 128x64 SRAMs. Each bank
+holds 128 consecutive addresses, as many words as one strip row of 64 pixels of 16
+channels, and the address wraps from 767 to 0. Fill, read and shrink are checked
+against the head and tail pointers in the cycle in which they are requested. A read or
+shrink beyond the occupancy stalls ``window_seq`` until the producer has filled enough
+words. Only a request that could never be served sets the stage's sticky error bit.
+
+A buffet word holds up to 8 channels and is read once, and it serves one cycle for each
+channel that it holds. With Cin of 8 or 16 a bank is read at most once in 8 cycles. With
+other channel counts a word can serve fewer cycles, down to one (Cin of 1 or 9), and a
+bank can then be read in consecutive cycles. Fills therefore pass through a two-word
+write buffer that writes in a cycle in which its bank is not read. When the buffer is
+full, the write takes the bank and the read waits one cycle. ``window_seq`` prefetches
+the next word into its holding register, and a read that waits one cycle stalls the
+lanes only when the word before it serves a single cycle. A read of a word still in the
+buffer is served from it, and the buffer counts as filled for the occupancy.
+
+Credits
+~~~~~~~
+
+A shrink returns its words as a count of credits to the stage's producer, which is
+stage i-1 or, for stage 0, ``pixel_in``. A producer sends a word only while its credit
+counter is above zero. The count is carried on ``up_credit[9:0]`` and ``dn_credit[9:0]``
+because one shrink can release a whole row or more (a stride-2 row change of a 64-pixel,
+16-channel strip releases 256 words). The loop from a shrink to the producer's fill
+decision is registered at each boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - register
+   * - 1
+     - shrink register in the consumer, which drives ``up_credit``
+   * - 2
+     - link register in the top (in the elbow for the link from stage 2 to stage 1)
+   * - 3
+     - ``dn_credit`` input register in the producer
+   * - 4
+     - credit counter, which adds the whole count in one cycle and is read by the fill
+       decision in the same cycle
+
+The loop takes 4 cycles for any shrink, which is the specification's limit.
+Data moves forward through the same three registers. A word sent in cycle t enters
+the consumer's write buffer in cycle t+3.
+
+Strips
+~~~~~~
+
+A strip starts all four stages in the same cycle, and the credit counters are then
+loaded with their consumers' capacities. The next strip starts only when all stages
+report done, which includes an empty buffet and all credits of the down link
+returned, and the output staging memory is empty. Reloading the counters while a
+consumer still held words of the previous strip would overfill it.
+
+The configuration, start and weight buses of all four stages pass the same number of
+registers in the top. The stages therefore take a start in the same cycle, and a weight
+write issued before a start reaches its stage before the start does. Because
+``sts_done`` is held until the next start and returns through registers, the window
+controller ignores stage status for a guard interval after each strip start that is
+longer than the round trip from its start to the returned status.
+
+Weights
+~~~~~~~
+
+A stage accepts weights only while no run holds it, because its weight store is
+single-port and the lanes read it in each cycle. The top keeps a weight lock for each
+stage. A start is acknowledged only after all four locks are set, and the locks are
+held until the run's last strip ends. The order of a start and a weight packet that
+meet is given in Interfaces and registers, section Starting a run.
+
+Throughput
+----------
+
+Cycles per pixel of a stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage i needs c_i cycles for one output pixel, the longest of its lane, requantizer and
+link times:
+
+.. math::
+
+   c_i = \max\left(k_i^2 \cdot C_{in,i} \cdot \lceil C_{out,i} / \mathrm{LANES} \rceil,\;
+   C_{out,i},\; \lceil C_{out,i} / 8 \rceil\right)
+
+With LANES = 16, a 3x3 layer of 16 to 16 channels takes 144 cycles per pixel, and the
+requantizer (16 cycles) and the link (2 cycles) are hidden behind the lanes. A 1x1 layer
+of 1 to 16 channels is requantizer-bound at 16 cycles.
+
+Row period
+~~~~~~~~~~
+
+A stage makes its rows at the rate at which rows enter the chain, divided by the
+product of the strides up to and including its layer. The chain runs at the rate of
+its slowest stage, so the steady-state period of a feature row at the output is
+
+.. math::
+
+   T_{row} = \max_{i=0..3}\left(W_{i+1} \cdot c_i \cdot \prod_{j=i+1}^{3} s_j\right)
+
+where W_(i+1) is the output width of stage i. The figure that the testbench reports
+as ``FIGURE cycles_per_pixel N`` is the measured T_row divided by the output width of
+stage 0 and by the strides of stages 1 to 3:
+
+.. math::
+
+   \mathrm{cycles\_per\_pixel} = \frac{T_{row}}{W_1 \cdot s_1 \cdot s_2 \cdot s_3}
+
+It equals c_0 whenever stage 0 is the slowest stage. The goal is 144 at 16 lanes for
+the sustained workload of four 3x3 layers of 16 to 16 channels on 64-pixel strips.
+
+.. list-table:: Sustained workload
+   :header-rows: 1
+   :widths: 12 16 16 16 20
+
+   * - stage
+     - input width
+     - output width
+     - c_i
+     - cycles per row
+   * - 0
+     - 64
+     - 62
+     - 144
+     - 8,928
+   * - 1
+     - 62
+     - 60
+     - 144
+     - 8,640
+   * - 2
+     - 60
+     - 58
+     - 144
+     - 8,352
+   * - 3
+     - 58
+     - 56
+     - 144
+     - 8,064
+
+Stage 0 sets T_row = 8,928 cycles, and 8,928 / 62 = 144.
+
+The rule holds while ``pix_tvalid`` and ``feat_tready`` keep up and while each buffet
+lets its producer run at least one input row ahead of the window. A 5x5 layer of 9 or
+10 channels leaves only 118 words of run-ahead (capacity 640 against a span of 522), and
+a layer with Cin of 1 or 9 can lose lane cycles to full write buffers. In those cases
+T_row is a lower bound. The drain between strips is not part of the figure.
+
+Lanes
+~~~~~
+
+LANES is a parameter of the stage RTL with a range of 12 to 16 and is never overridden
+at instantiation. It is set once, after the trial synthesis, to the value whose cell
+count comes nearest 24,000 cells per partition, and 16 is expected. Because each lane
+owns one output channel, 12 to 15 lanes would make a 16-channel layer take two passes
+(288 cycles). A value below 16 therefore requires the lanes to be shared across the 16
+accumulators in turn, which gives ceil(k^2 x Cin x Cout / LANES) lane cycles (192 at 12
+lanes), and the goal is then revised to match.
+
+Stage partition
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``stage_link``
+     - input and output registers of the up and down links, credit counter of the down
+       link
+   * - ``buffet_ctrl``
+     - head, tail and occupancy, the one-cycle fill, read and shrink checks, write
+       buffer, shrink register
+   * - ``line_buffet``
+     - six ``sram_128x64`` wrappers with their address and data steering
+   * - ``window_seq``
+     - window and channel loops, buffet read offsets, weight addresses, shrink requests
+   * - ``weight_store``
+     - ``sram_256x128`` wrapper, write port from the top, one read per cycle
+   * - ``mac_array``
+     - LANES ``mac_lane`` instances with the activation broadcast
+   * - ``mac_lane``
+     - INT8 by INT8 multiplier and 32-bit accumulator, pipelined as register, multiply,
+       accumulate
+   * - ``requant``
+     - result register, scale by a 16-bit multiplier, round half away from zero,
+       arithmetic shift, zero point, saturation to INT8
+   * - ``out_pack``
+     - packs requantized channels into words for the down link
+   * - ``stage_cfg``
+     - captures the layer configuration at start and holds status
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sram_128x64``, ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``. The macros are ``fakeram7_128x64``, ``fakeram_256x128`` and
+``fakeram_256x64`` of the ASAP7 platform. Any figure that depends on them is an
+estimate, because they have a typical timing view only. The project provides the
+simulation model of ``fakeram7_128x64``, which the kit lacks.
+
+The functional inputs of the partition are registered at their pins and the functional
+outputs come from registers. Each side of a partition boundary is therefore timed flop
+to pin. The clock, ``scan_en``, ``scan_mode`` and the scan ports are not registered,
+because a registered scan enable would lag the chains by a cycle and stop the case
+analysis that sets the modes.
+
+The accumulators and the requantizer are gated off through ``clock_gate`` while the
+stage is idle. The gate's enable is ORed with the reset of its domain, so that the
+gated flops see their synchronous reset, and its SE pin is driven by ``scan_en``, so
+that an idle stage still shifts. Valid bits and state machines stay on the ungated
+clock.
+
+The multiplier of each lane has a separate pipeline stage, with the product
+registered before the accumulator, because an 8x8 multiplier mapped with the stock adder
+cells missed 800 ps after placement on this kit. The requantizer's 32 by 16 multiply is
+pipelined over at least two stages. The buffet checks compare 10-bit pointers and
+select a bank in one cycle and do nothing more.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``reg_port``
+     - request and acknowledge register port and register file in the ``clk_reg`` domain
+   * - ``cfg_cdc``
+     - passes the configuration and the start into ``clk_core`` by a four-phase
+       handshake through ``sync_cell``, and returns status
+   * - ``window_ctrl``
+     - checks and sizes each layer, programs the stages, sequences strips, collects
+       status
+   * - ``weight_loader``
+     - 128-bit weight stream into the weight store of the stage named by ``wgt_tdest``,
+       with the weight locks and a two-entry skid buffer
+   * - ``pixel_in``
+     - pixel stream into two ``sram_256x64`` input staging memories, then the producer
+       of stage 0
+   * - ``feature_out``
+     - stage 3 output into two ``sram_256x64`` output staging memories, then the feature
+       stream
+   * - ``stage_links``
+     - link registers between the stages and one register stage on the weight,
+       configuration and start buses of each stage
+
+All outputs of the top come from registers. A ready that depended on ``wgt_tdest``
+in the same cycle would leave 1,000 - 500 - 550 - 30 = -80 ps for its path, so
+``wgt_tready`` is registered and the loader has a two-entry skid buffer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - clock
+     - source port
+     - ``func``
+     - ``shift``
+     - relation
+   * - ``clk_core``
+     - ``clk_core``
+     - 1.0 ns
+     - 10.0 ns
+     -
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 10.0 ns
+     - 10.0 ns
+     - asynchronous to ``clk_core``
+
+The two modes are set by case analysis on ``scan_en`` and ``scan_mode``, which are 0 in
+``func`` and 1 in ``shift``. In ``shift`` both clocks run at 100 MHz. Each clock domain
+has separate scan chains, and no chain changes clock. Each partition has four chains,
+and the top has one chain for its ``clk_core`` registers and one for its ``clk_reg``
+registers. The chains are stitched after placement.
+
+Each crossing between the domains is bounded by set_max_delay of at most 1.0 ns with
+its hold check removed. The crossings are the configuration and start handshake of
+``cfg_cdc`` and the status bits, which each pass a separate synchronizer into
+``clk_reg``. The asynchronous paths from each reset synchronizer output to the port
+outputs that it forces low carry the same bound. No clock groups and no blanket false
+paths are used, and each exception carries its reason beside it in the constraints.
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each is
+synchronized in the top by ``reset_sync``, which asserts at once and releases after two
+synchronizer stages, and which is bypassed while ``scan_mode`` is 1. Below the
+synchronizers all flops have a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. The core reset reaches each partition through its registered
+``rst_core_n`` port and is pipelined inside it.
+
+While a domain is in reset, no port of that domain accepts a transfer. ``pix_tready``,
+``wgt_tready``, ``feat_tvalid`` and ``reg_ack`` are registered, and they are also forced
+low by their domain's synchronizer output, which asserts at once. After release the top
+opens its ports only when all stages report through ``sts_ready`` that they have left
+reset, so no accepted beat can be cleared by a stage that is still in reset. What a
+reset of one domain alone does to the other, and the minimum length of each reset, are
+given in Interfaces and registers, section Resets.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition core is sized for 52% utilization, counting cells, taps and macros over
+the core area:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{taps} + A_{macros}}{0.52}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size
+     - area (um2)
+   * - six ``fakeram7_128x64``
+     - 16.72 x 21.6 um
+     - 2,166.9
+   * - one ``fakeram_256x128``
+     - 16.72 x 84.0 um
+     - 1,404.5
+   * - macros
+     -
+     - 3,571.4
+   * - cells, first estimate
+     - 24,000 x 0.108 um2
+     - 2,600
+   * - taps, first estimate
+     - about 2,700 x 0.029 um2
+     - 80
+   * - core at 52%
+     -
+     - 12,020
+
+The cell and tap areas are estimates, to be replaced by the cell area of the trial
+synthesis with scan flops. The outline is square, rounded up to whole rows (0.27 um),
+which also gives whole sites (0.054 um). The first estimate is 407 rows, a core of
+109.89 x 109.89 um at 51.8% utilization, referred to below as P (about 110 um).
+
+Macros sit flush with the core edge so that no short row lacks taps. The weight SRAM
+lies along a vertical edge with its pin edge facing the lane array, because the lanes
+read 128 bits from it in each cycle. The six buffet SRAMs stand in two columns of three
+near the up-link edge. Each column faces a separate pin channel, and no channel is
+shared by two pin edges that face each other. The requantizer and ``out_pack`` sit near
+the down-link pins. The macros need 16.72 + 2 x (16.72 + 10) = 70.2 um of the width and
+3 x 21.6 = 64.8 um of the height, which leaves about 40 um beside the columns for the
+lanes.
+
+Pin channels
+~~~~~~~~~~~~
+
+The macros' pins are on M4 along one vertical edge. A ``fakeram7_128x64`` has 138
+signal pins over its 21.6 um edge (64 write data, 64 read data, 7 address, chip enable,
+write enable and clock). Leaving the edge, each turns onto a vertical track, and 138 M5
+tracks at 0.048 um take 6.6 um. A column of three banks shares its write data, and the
+open end of its channel carries 64 + 3 x 74 = 286 wires, which take 13.7 um of M5 alone
+or 5.9 um of M3 (0.036 um pitch) and M5 together. With a pair of M5 supply straps in
+it, a channel of 10 um holds this on M3 and M5.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition has 383 pins. In the partition's frame the up-link pins lie near the
+north-west corner, the down-link pins near the south-east corner, and the weight,
+configuration, start and status pins near the south-west corner. The exact pin order is
+derived in the floorplan script from the top-level positions of the four copies.
+
+Top outline
+~~~~~~~~~~~
+
+The top is an L around the camera ISP, which fills the upper-right notch and feeds
+pixels across the notch's inner edge. Features and weights use the bottom edge toward
+the NPU, and the register port, clocks, resets and scan use the left edge. The stages
+follow the L from the notch. Stage 0 lies at the top of the left arm with stage 1 below
+it, the elbow (the lower-left square) holds the control units, and stages 2 and 3 lie
+along the bottom arm. Stages 1 and 2 face each other across the elbow.
+
+Partitions are kept m = 5 um from the die edge, including the notch edges, and are
+separated by channels of c = 10 um, within the specification's 12 um. The sizes follow
+from P:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - dimension
+     - rule
+     - first estimate (um)
+   * - arm width, elbow side w
+     - P + 2m
+     - 119.9
+   * - input band
+     - 42 um SRAM + 5 um below it + m
+     - 52
+   * - output band
+     - 16.72 um SRAM + 10 um pin channel + m + port registers
+     - 35
+   * - left side
+     - w + 2 (c + P) + c + 52
+     - 421.7
+   * - bottom side
+     - w + 2 (c + P) + c + 35
+     - 404.7
+
+The input band holds the two input staging SRAMs side by side under the top edge and
+``pixel_in``, with the pixel pins on its notch side. The ``fakeram_256x64`` is 42 um
+tall and cannot be turned, which sets the band. The output band holds the two output
+staging SRAMs in one column against the east edge with their pins facing west, and
+``feature_out``, with the feature pins on the bottom edge below it. The elbow holds
+``reg_port``, ``cfg_cdc``, ``window_ctrl``, ``weight_loader``, the reset synchronizers
+and the clock entry, next to the register pins on the left edge and the weight pins on
+the bottom edge.
+
+Stage placement
+~~~~~~~~~~~~~~~
+
+The four copies share one LEF. Because the macros' pins are on M4 at a vertical edge,
+copies are placed only as R0, MX, MY or R180, never turned by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 18 18 20
+
+   * - stage
+     - orientation
+     - lower-left corner (um)
+     - up link
+     - down link
+     - weights and configuration
+   * - 0
+     - MY
+     - (5, 249.8)
+     - north-east
+     - south-west
+     - south-east
+   * - 1
+     - R0
+     - (5, 129.9)
+     - north-west
+     - south-east
+     - south-west
+   * - 2
+     - R0
+     - (129.9, 5)
+     - north-west
+     - south-east
+     - south-west
+   * - 3
+     - MX
+     - (249.8, 5)
+     - south-west
+     - north-east
+     - north-west
+
+The up link of stage 0 faces the input band next to the pixel pins. The links between
+stages cross one channel at aligned corners, except the link from stage 1 to stage 2,
+which runs about 30 um between the facing corners past the inner corner of the L. The
+down link of stage 3 faces the output band. The weight and configuration pins of stages
+1 and 2 face the elbow, and those of stages 0 and 3 lie about 135 um from it along the
+notch edges, so their buses are the longest in the top.
+
+The partitions route up to M5 and the top up to M7. The top routes over the partitions
+on M6 and M7.
+
+Power grid and IR drop
+----------------------
+
+The partition grid has M1 and M2 rails and M5 straps, and its supply pins are the M5
+straps. The top adds M6 and M7 straps over the whole L, connects to the partitions' M5
+pins from M6, and its supply pins are its M7 straps. Macros are connected from the grid
+above their M4 supply pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - level
+     - share
+     - measured
+   * - ``lfe_stage``
+     - 1.0%
+     - from the partition's M5 supply pins to its cells and macros
+   * - ``lfe_top``
+     - 2.0%
+     - from the top's M7 supply pins to its cells, macros and the partitions' pins
+
+The drop is computed at the workload's power with the specification's macro powers
+added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18
+
+   * - macro
+     - power each
+     - per partition
+     - top
+   * - ``fakeram7_128x64``
+     - 1.5 mW
+     - 9.0 mW
+     -
+   * - ``fakeram_256x128``
+     - 3.5 mW
+     - 3.5 mW
+     -
+   * - ``fakeram_256x64``
+     - 2.5 mW
+     -
+     - 10.0 mW
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+At 1.0 GHz a path has 1,000 ps less 30 ps of setup uncertainty. Hold uncertainty is 5
+ps. Cells and nets get 5% derates early and late, and the SRAMs a further 10% on their
+typical-only views. The SRAMs' clock to output of 218 ps is about 250 ps with derates,
+so the longest stage paths are expected in the lane multipliers and the requantizer.
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty,
+must be within about 5% of the period by the end of the trial netlist, and long paths
+are fixed in the RTL until it is. Maximum transition is 90 ps on clock nets and 120 ps
+on other nets.
+
+Port budgets
+~~~~~~~~~~~~
+
+The sign-off check counts the external delays from the mean clock arrival at the top's
+port registers, which assumes that chip integration aligns the ISP's and NPU's clocks
+with that arrival. What remains of the period is the budget for the path inside the
+top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - external delay
+     - inside budget
+     - derivation
+   * - ``pix_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - 400 ps in
+     - 570 ps
+     - 1,000 - 400 - 30
+   * - ``wgt_tdata``, ``tvalid``, ``tlast``, ``tdest``, ``feat_tready``
+     - 500 ps in
+     - 470 ps
+     - 1,000 - 500 - 30
+   * - ``feat_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``pix_tready``, ``wgt_tready``
+     - 550 ps out
+     - 420 ps
+     - 1,000 - 550 - 30
+   * - ``reg_*``
+     - 4.5 ns each way
+     - 5,470 ps
+     - 10,000 - 4,500 - 30
+
+Minimum input and output delays are 0, and hold is checked against a zero external
+delay. Scan ports are timed in ``shift`` only.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The outputs are also held to their budget counted from the ``clk_core`` port, so that
+integration has only the inputs to align. A feature output then has 420 ps for the
+insertion delay to its register, the clock to output (about 90 ps at SS with derates)
+and the output buffer and wire (about 60 ps), which leaves 270 ps of insertion. The
+tree is aimed at 250 ps to all ``clk_core`` sinks of both levels.
+
+The partition is hardened before the top. Its insertion is fixed first and the top's
+tree is built around it. If the top balanced only to the partitions' clock pins,
+the partition registers would lag the top's link registers by the partition's
+insertion (about 75 ps at FF). Each of the 4 x 292 partition inputs would then need
+about 70 ps of hold delay in the top, about seven BUFx2 cells or 600 um2, which is 40%
+of the top's estimated cell area against the 8% limit for hold buffers. The targets
+below keep both sides of each boundary within one window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - sinks
+     - measured from
+     - target at SS
+     - window
+   * - partition registers and SRAM clock pins
+     - partition ``clk_core`` pin
+     - 150 ps
+     - +/-30 ps
+   * - partition ``clk_core`` pins of the four copies
+     - top ``clk_core`` port
+     - 100 ps
+     - +/-10 ps
+   * - top link registers, control registers and SRAM clock pins
+     - top ``clk_core`` port
+     - 250 ps
+     - +/-30 ps
+   * - top port registers of ``pix_``, ``wgt_`` and ``feat_``
+     - top ``clk_core`` port
+     - 250 ps
+     - +/-30 ps of their mean
+   * - ``clk_reg`` registers
+     - top ``clk_reg`` port
+     - none
+     - +/-30 ps at the port registers
+
+The ``clk_reg`` tree has no insertion target, because its port budgets leave more than
+5 ns. At the fast corner the same tree gives about half of each figure (the kit's BUFx2
+delay falls from 22 ps at SS to 11 ps at FF), and the windows scale with it. These
+figures are estimates until the first clock tree run of each level replaces them.
+
+Partition pin delays
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's constraints count the delays at its pins from the mean clock arrival at
+its port registers, as the top's constraints do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - pins
+     - max at SS
+     - min at SS
+     - max at FF
+     - min at FF
+   * - functional inputs (links, ``dn_credit``, weights, ``cfg_*``, ``ctl_start``,
+       ``rst_core_n``)
+     - 600 ps
+     - 0
+     - 600 ps
+     - 0
+   * - functional outputs (``up_credit``, down link, ``sts_*``)
+     - 600 ps
+     - 0
+     - 600 ps
+     - 0
+
+The outside 600 ps pays for the top's link register, its wire across a channel or around
+the inner corner, and the +/-30 ps window. The 370 ps left inside pays for the clock to
+output and the buffer to the pin, or for the input buffer and setup. The same values are
+used at both corners. The minimum delays credit nothing of the top's clock to output, so
+the partition repairs hold at its inputs for its window. Hold at the outputs is checked
+in the top, with the partition's timing views.
+
+Hold buffers
+~~~~~~~~~~~~
+
+After the B0 ECO, with 10 ps of hold uncertainty at FF, hold buffers must stay under 8%
+of each level's cell area. The SRAMs require 50 ps of hold on all inputs at all
+corners. With their clock pins balanced to the flops that drive them, each SRAM input
+needs about 25 ps of delay at FF, and each boundary input within its +/-30 ps window
+about 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - level and inputs
+     - count
+     - with BUFx2 only
+     - with hold cells
+     - limit (8%)
+   * - ``lfe_stage`` SRAM inputs
+     - 576
+     - 126 um2
+     - 50 um2
+     -
+   * - ``lfe_stage`` boundary inputs
+     - 292
+     - 43 um2
+     - 26 um2
+     -
+   * - ``lfe_stage`` total
+     -
+     - 169 um2 (6.5%)
+     - 76 um2 (2.9%)
+     - 208 um2
+   * - ``lfe_top`` SRAM inputs
+     - 296
+     - 65 um2
+     - 26 um2
+     -
+   * - ``lfe_top`` port and link inputs
+     - 562
+     - 82 um2
+     - 49 um2
+     -
+   * - ``lfe_top`` total
+     -
+     - 147 um2 (9.7%)
+     - 75 um2 (5.0%)
+     - 121 um2
+
+BUFx2 gives about 11 ps at FF for 0.073 um2 and takes three per SRAM input and two per
+boundary input. HB3xp67 gives about 28 ps for 0.087 um2 and takes one. Hold repair
+therefore may use the HB hold cells, which the platform's default list of unused cells
+excludes. The percentages are of the first cell area estimates (2,600 um2 per partition
+and 1,510 um2 at the top), and the counts rest on the SRAMs' typical-only views.
+
+Area and cells
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - cell estimate
+     - macros
+     - utilization
+     - SLVT
+   * - ``lfe_stage``
+     - 24,000
+     - 7
+     - 52%
+     - at most 28%
+   * - ``lfe_top``
+     - 14,000
+     - 4
+     - about 12%
+     - at most 28%
+   * - placed in all
+     - 110,000
+     - 32
+     -
+     -
+
+The top's utilization is counted over the L less the four partitions (about 36,400 um2),
+which its cells and the four staging SRAMs (2,809 um2) fill only thinly. The SLVT share
+is spent on the lane multipliers and the requantizer first.
+
+Levels and sign-off names
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 14 22 18
+
+   * - level
+     - module
+     - instances
+     - sign-off name
+     - clocks
+     - top routing layer
+   * - partition
+     - ``lfe_stage``
+     - ``u_stage0`` to ``u_stage3``
+     - ``lfe_stage``
+     - ``clk_core``
+     - M5
+   * - top
+     - ``lfe_top``
+     - one
+     - ``lfe_top``
+     - ``clk_core``, ``clk_reg``
+     - M7
+
+The top's testbench tests the stages where they stand. Flat timing across the
+hierarchy, utilization, channel widths, insertion delay, the hold buffer share and the
+SLVT share are measured by the project's scripts, because the sign-off command
+judges one level at a time.
+
+Revision B0
+-----------
+
+B0 is an ECO on the signed-off A0 databases of both levels. It raises the hold
+uncertainty to 10 ps and lowers the maximum transition to 90 ps on all nets. The clock
+tree, macros, pins and outline stay frozen and no flop is added. Cells may be added,
+resized or moved as long as setup still holds at SS. A0 keeps the whitespace that 52%
+utilization gives near its hold-critical endpoints, so that B0 can add hold buffers
+without moving frozen objects. The A0 RTL and scripts stay unchanged, and the build
+still reproduces the A0 databases, and B0 has a separate sign-off configuration at each
+level with the same limits, a table of frozen objects and the B0 targets.
