@@ -165,8 +165,8 @@ so ``pix_tlast`` and ``pix_tuser`` are not used.
 The input staging memory holds 512 words. ``pix_tready`` is 1 while it has room, the
 core domain is out of reset and every stage reports that it has left reset. Words can be
 accepted before a run starts and are held until the strip they belong to is started.
-Because ``pix_tready`` is registered, it falls in the cycle after the memory becomes
-full.
+``pix_tready`` is registered and falls when the memory holds 512 words, so no word is
+ever offered to a full memory.
 
 Feature stream
 ~~~~~~~~~~~~~~
@@ -324,6 +324,10 @@ A start is refused and sets ``CFG_ERROR`` unless all of these hold:
 * W_i is at least k_i and H_i is at least k_i for every stage,
 * the span S of every stage is at most 768 words.
 
+The last rule follows from the others. The widest span is that of a 5x5 stride-2 layer
+of 9 or 10 channels on a 64-pixel row, 650 words, so no start is refused for it and the
+window controller has no logic for it.
+
 Starting a run
 ~~~~~~~~~~~~~~
 
@@ -339,7 +343,10 @@ handshake. The core domain takes it as follows, and only then is ``reg_ack`` ret
    partly written. The start is acknowledged when all four locks are set.
 
 Weight beats offered after ``reg_ack`` of the start belong to the next run and are held
-off until this run ends. A packet whose first beat is written before the lock of its
+off until this run ends. The host must therefore send every packet that a run needs
+before any packet for the next run. A packet for a locked stage at the head of the
+stream holds back the packets behind it, so a start that still waits for one of those
+is never acknowledged until a core reset. A packet whose first beat is written before the lock of its
 stage is set is completed and used by this run. Whether a packet offered during the
 handshake belongs to this run or the next is free. The register port serves one request
 at a time, so the configuration registers cannot change during the handshake.
@@ -376,8 +383,9 @@ Requests that meet
    * - weights for a locked stage
      - held off, with the beats behind them, until the run ends
    * - status read during a core reset
-     - completes normally; ``CORE_READY``, ``BUSY``, ``DONE``, ``CFG_ERROR``,
-       ``STAGE_ERROR``, ``WEIGHTS_VALID`` and ``WEIGHT_LOCK`` read 0
+     - completes normally; from the third ``clk_reg`` cycle after the reset asserts,
+       ``CORE_READY``, ``BUSY``, ``DONE``, ``CFG_ERROR``, ``STAGE_ERROR``,
+       ``WEIGHTS_VALID`` and ``WEIGHT_LOCK`` read 0
    * - start during a core reset, or a core reset during a start handshake
      - acknowledged with no effect
    * - fill, read and shrink of one buffet in one cycle
