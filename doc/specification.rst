@@ -72,8 +72,10 @@ Credits
 A shrink returns its words as a count of credits to the stage's producer, which is
 stage i-1 or, for stage 0, ``pixel_in``. A producer sends a word only while its credit
 counter is above zero. The count is carried on ``up_credit[9:0]`` and ``dn_credit[9:0]``
-because one shrink can release a whole row or more (a stride-2 row change of a 64-pixel,
-16-channel strip releases 256 words). The loop from a shrink to the producer's fill
+because one shrink can release a whole row (128 words for a 64-pixel, 16-channel strip).
+``window_seq`` splits a longer release, such as a stride-2 row change, into shrinks of at
+most one row, as Buffet and credit protocol describes, so ``up_credit[9:8]`` are always 0
+and are kept for a wider strip. The loop from a shrink to the producer's fill
 decision is registered at each boundary.
 
 .. list-table::
