@@ -60,4 +60,9 @@ module stage_link (
       dn_data <= word_data;
   end
 
+  // third and fourth cycles of the credit loop: the pin register, then the counter
+  credit_loop_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && $past(rst_n) && $past(rst_n, 2) && !$past(start)
+    |-> credit_count == $past(credit_count) - {9'd0, $past(word_pop)} + $past(dn_credit, 2));
+
 endmodule

@@ -105,6 +105,10 @@ module stage_links (
 
   assign dn_credit = {{9'h000, output_credit_q}, link_credit};
 
+  // second cycle of the 4-cycle credit loop: one register between the stages
+  credit_link_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && $past(rst_n) |-> link_credit == $past(up_credit[3:1]) && pixel_credit == $past(up_credit[0]));
+
   // weight bus, one register at each stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
