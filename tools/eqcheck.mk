@@ -1,0 +1,31 @@
+FLOW_HOME       ?= /opt/orfs/flow
+EQCHECK_THREADS ?= 3
+EQCHECK_CPUS    ?= 12-14
+EQCHECK_WALL    ?= 150
+
+eqcheck_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+EQCHECK_PLACED ?= $(eqcheck_root)/build/lfe_stage/placed.v
+eqcheck_stage = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/eqcheck.tcl -design $(eqcheck_root)/designs/lfe_stage.json \
+                  -hints $(eqcheck_root)/build/lfe_stage/synth/stages \
+                  -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
+
+.PHONY: lfe_stage-eqcheck lfe_stage-eqcheck-synth lfe_stage-eqcheck-bad
+
+lfe_stage-eqcheck-synth: build/lfe_stage/synth/synth.v
+	$(eqcheck_stage) -netlist $(eqcheck_root)/build/lfe_stage/synth/synth.v \
+	  -folder $(eqcheck_root)/build/lfe_stage/eqcheck/synth
+
+# the placed netlist has stitched chains, so scan_out is left out and scan_en is held low
+lfe_stage-eqcheck:
+	$(eqcheck_stage) -netlist $(EQCHECK_PLACED) -scan \
+	  -folder $(eqcheck_root)/build/lfe_stage/eqcheck/placed
+
+lfe_stage-eqcheck-bad:
+	@status=0; $(eqcheck_stage) -netlist $(EQCHECK_PLACED) -scan \
+	  -damage $(eqcheck_root)/tests/cases/lfe_stage_eqcheck_bad.txt \
+	  -folder $(eqcheck_root)/build/lfe_stage/eqcheck/bad || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(eqcheck_root)/build/lfe_stage/eqcheck/bad/run.log; then \
+	  echo "lfe_stage: the damaged netlist was found different, as it must be"; \
+	else \
+	  echo "lfe_stage: the damaged netlist ended with exit $$status, not 1"; false; \
+	fi
