@@ -124,7 +124,7 @@ Top ports
    * - ``scan_mode``
      - in
      - both
-     - test mode, bypasses the reset synchronizers
+     - test mode; each reset pin then also gates its synchronized reset directly
    * - ``scan_in[5:0]``
      - in
      - both
@@ -403,7 +403,8 @@ Each reset is asynchronous at its pin and synchronized in the top. Its minimum l
 4 periods of ``clk_reg`` (40 ns), with both clocks running, for each reset. This covers the
 two synchronizer stages of each domain, the registered reset pipeline into every stage,
 and the two synchronizer stages through which the other domain sees the reset. In scan
-mode both synchronizers are bypassed.
+mode each reset pin also gates its synchronizer output directly, so a tester's reset
+acts in the cycle in which it asserts.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,8 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stages[1];
+  // an AND, not a mux: a mux's consensus term would let the raw pin reach the flops in
+  // functional mode, past the case analysis on scan_mode
+  assign rst_out_n = stages[1] & (rst_in_n | ~scan_mode);
 
 endmodule
