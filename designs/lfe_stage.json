@@ -1,0 +1,96 @@
+{
+  "top": "lfe_stage",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sram_128x64.sv",
+    "rtl/lib/sram_256x128.sv",
+    "rtl/lib/sram_256x64.sv",
+    "rtl/lib/sync_cell.sv",
+    "rtl/stage/mac_lane.sv",
+    "rtl/stage/mac_array.sv",
+    "rtl/stage/requant.sv",
+    "rtl/stage/out_pack.sv",
+    "rtl/stage/stage_link.sv",
+    "rtl/stage/line_buffet.sv",
+    "rtl/stage/buffet_ctrl.sv",
+    "rtl/stage/window_seq.sv",
+    "rtl/stage/weight_store.sv",
+    "rtl/stage/stage_cfg.sv",
+    "rtl/stage/lfe_stage.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lfe_tb",
+    "files": [
+      "rtl/lib/clock_gate.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/lib/sram_128x64.sv",
+      "rtl/lib/sram_256x128.sv",
+      "rtl/lib/sram_256x64.sv",
+      "rtl/lib/sync_cell.sv",
+      "rtl/stage/mac_lane.sv",
+      "rtl/stage/mac_array.sv",
+      "rtl/stage/requant.sv",
+      "rtl/stage/out_pack.sv",
+      "rtl/stage/stage_link.sv",
+      "rtl/stage/line_buffet.sv",
+      "rtl/stage/buffet_ctrl.sv",
+      "rtl/stage/window_seq.sv",
+      "rtl/stage/weight_store.sv",
+      "rtl/stage/stage_cfg.sv",
+      "rtl/stage/lfe_stage.sv",
+      "rtl/top/reg_port.sv",
+      "rtl/top/cfg_cdc.sv",
+      "rtl/top/window_ctrl.sv",
+      "rtl/top/weight_loader.sv",
+      "rtl/top/pixel_in.sv",
+      "rtl/top/feature_out.sv",
+      "rtl/top/stage_links.sv",
+      "rtl/top/lfe_top.sv",
+      "tb/lfe_ref_pkg.sv",
+      "tb/lfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_stage0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/lfe_ref_pkg.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lfe_stage/config.mk",
+    "sdc": [
+      "constraints/lfe_stage.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": 144
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

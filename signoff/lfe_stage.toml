@@ -1,0 +1,43 @@
+include = "signoff/lfe_stage.limits.toml"
+design = "designs/lfe_stage.json"
+
+[files]
+synth = "build/lfe_stage/synth/synth.v"
+def = "build/lfe_stage/pnr/final.def"
+gds = "build/lfe_stage/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfe_stage.sdc"]
+vars = { LFE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfe_stage.sdc"]
+vars = { LFE_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["up_last", "scan_mode", "cfg_cin[4]", "cfg_cout[4]"]
+reason = "the stage frames its input by counting words and has no test-mode logic, and CIN and COUT (1 to 16) are kept as CIN - 1 and COUT - 1 in four bits"
