@@ -5,7 +5,7 @@ EQCHECK_WALL    ?= 150
 
 eqcheck_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 EQCHECK_PLACED ?= $(eqcheck_root)/build/lfe_stage/placed.v
-eqcheck_stage = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/eqcheck.tcl -design $(eqcheck_root)/designs/lfe_stage.json \
+eqcheck_stage = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/equiv.tcl -design $(eqcheck_root)/designs/lfe_stage.json \
                   -hints $(eqcheck_root)/build/lfe_stage/synth/stages \
                   -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
 
@@ -29,3 +29,9 @@ lfe_stage-eqcheck-bad:
 	else \
 	  echo "lfe_stage: the damaged netlist ended with exit $$status, not 1"; false; \
 	fi
+
+# names that the project's Makefile uses
+.PHONY: lfe_stage-equiv lfe_stage-equiv-synth lfe_stage-equiv-bad
+lfe_stage-equiv: lfe_stage-eqcheck
+lfe_stage-equiv-synth: lfe_stage-eqcheck-synth
+lfe_stage-equiv-bad: lfe_stage-eqcheck-bad

@@ -1,4 +1,4 @@
-# usage: tclsh tools/eqcheck.tcl -design JSON -netlist FILE -folder DIR [-hints DIR] [-scan] [-damage RECIPE]
+# usage: tclsh tools/equiv.tcl -design JSON -netlist FILE -folder DIR [-hints DIR] [-scan] [-damage RECIPE]
 #        [-threads N] [-cpus LIST] [-wall SECONDS]
 package require json
 
@@ -11,20 +11,20 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
   } elseif {[dict exists $options $key]} {
     dict set options $key [lindex $argv [incr i]]
   } else {
-    puts stderr "eqcheck.tcl: unknown option $key"
+    puts stderr "equiv.tcl: unknown option $key"
     exit 5
   }
 }
 foreach key {-design -netlist -folder} {
   if {[dict get $options $key] eq ""} {
-    puts stderr "eqcheck.tcl: $key is required"
+    puts stderr "equiv.tcl: $key is required"
     exit 5
   }
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
 set netlist [file normalize [dict get $options -netlist]]
 if {![file exists $netlist]} {
-  puts stderr "eqcheck.tcl: no netlist $netlist"
+  puts stderr "equiv.tcl: no netlist $netlist"
   exit 5
 }
 
@@ -34,7 +34,7 @@ set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
 if {[llength [dict get $design clocks]] != 1} {
-  puts stderr "eqcheck.tcl: the job is written for one clock"
+  puts stderr "equiv.tcl: the job is written for one clock"
   exit 5
 }
 set sources {}
@@ -56,7 +56,7 @@ close $channel
 
 if {[dict get $options -scan]} {
   if {![regexp -indices {module\s+\S+\s*\(([^;]*)\);} $text -> ports]} {
-    puts stderr "eqcheck.tcl: no module header in $netlist"
+    puts stderr "equiv.tcl: no module header in $netlist"
     exit 5
   }
   set header [string range $text {*}$ports]
@@ -67,12 +67,12 @@ if {[dict get $options -scan]} {
     }
   }
   if {[llength $kept] != [llength [split $header ,]] - 1} {
-    puts stderr "eqcheck.tcl: scan_out is not a port of $netlist"
+    puts stderr "equiv.tcl: scan_out is not a port of $netlist"
     exit 5
   }
   set text [string replace $text {*}$ports [join $kept ,]]
   if {![regsub {\moutput\s+((\[\d+:\d+\]\s+)?scan_out\s*;)} $text {wire \1} text]} {
-    puts stderr "eqcheck.tcl: no declaration of output scan_out in $netlist"
+    puts stderr "equiv.tcl: no declaration of output scan_out in $netlist"
     exit 5
   }
 }
@@ -92,13 +92,13 @@ if {[dict get $options -damage] ne ""} {
   lassign $recipe port from to
   set pattern [string map [list PORT $port] {(\m[A-Za-z0-9_]+)\s+[^\s;(]+\s*\([^;]*\.Y\(\s*PORT\s*\)}]
   if {![regexp -indices $pattern $text -> cell_range]} {
-    puts stderr "eqcheck.tcl: no cell drives $port in $netlist"
+    puts stderr "equiv.tcl: no cell drives $port in $netlist"
     exit 5
   }
   set cell [string range $text {*}$cell_range]
   set damaged [string map [list $from $to] $cell]
   if {$damaged eq $cell} {
-    puts stderr "eqcheck.tcl: $port is driven by $cell, which the recipe does not change"
+    puts stderr "equiv.tcl: $port is driven by $cell, which the recipe does not change"
     exit 5
   }
   set text [string replace $text {*}$cell_range $damaged]
@@ -125,7 +125,7 @@ foreach vt $used {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set found [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     if {[llength $found] != 1} {
-      puts stderr "eqcheck.tcl: expected one $group $vt library at SS, found [llength $found]"
+      puts stderr "equiv.tcl: expected one $group $vt library at SS, found [llength $found]"
       exit 5
     }
     lappend libraries [lindex $found 0]
@@ -144,7 +144,7 @@ if {[dict get $options -scan]} {
   lappend command --remove-port scan_out
 }
 if {[catch {exec {*}$command {*}$sources >& $folder/ref.log} message]} {
-  puts stderr "eqcheck.tcl: the reference was not written: $message"
+  puts stderr "equiv.tcl: the reference was not written: $message"
   exit 5
 }
 
@@ -200,7 +200,7 @@ if {$status} {
   if {[lindex $error_code 0] eq "CHILDSTATUS"} {
     set code [lindex $error_code 2]
   } else {
-    puts stderr "eqcheck.tcl: $message"
+    puts stderr "equiv.tcl: $message"
     set code 5
   }
 }
