@@ -1,0 +1,41 @@
+# Dalibarda-LFE: models, synthesis, placement and checks for lfe_stage and lfe_top.
+# Tool-specific rules live in tools/*.mk.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/flow_top.mk
+include tools/equiv.mk
+include tools/tools.mk
+
+SIGNOFF ?= signoff
+
+.PHONY: help model bench mutants early ci ci-function ci-layout ci-early
+
+help:
+	@echo "make model      protocol models (not run in CI)"
+	@echo "make synth      synthesis of both levels"
+	@echo "make lfe_stage-place / top-place   placement of each level"
+	@echo "make ci         the checks that CI runs"
+
+model:
+	$(MAKE) -C model
+
+# testbench and design description of both levels
+bench:
+	$(SIGNOFF) run signoff/lfe_stage.toml --only lock,design,bench --out build/signoff/bench_lfe_stage
+	$(SIGNOFF) run signoff/lfe_top.toml --only lock,design,bench --out build/signoff/bench_lfe_top
+
+ci-function:
+	$(SIGNOFF) run signoff/lfe_stage.toml --only lock,design,bench,mutants --out build/signoff/ci_lfe_stage
+	$(SIGNOFF) run signoff/lfe_top.toml --only lock,design,bench,mutants --out build/signoff/ci_lfe_top
+
+ci-layout: synth-lfe_stage lfe_stage-ci lfe_stage-equiv lfe_stage-equiv-bad
+
+ci-early: ci-layout synth-lfe_top
+	$(SIGNOFF) run signoff/lfe_stage.toml --early build/lfe_stage/placed.def
+	$(SIGNOFF) run signoff/lfe_top.toml --early build/lfe_top/synth/synth.v
+
+ci: tools-check ci-function ci-layout ci-early

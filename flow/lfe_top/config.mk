@@ -1,0 +1,50 @@
+project_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+top_scripts := $(project_root)/flow/top
+
+# design
+export DESIGN_NAME = lfe_top
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(project_root)/build/lfe_top/synth/synth.v
+export SDC_FILE = $(project_root)/constraints/lfe_top.sdc
+
+# macros
+# The stage abstract and views come from the partition's own run. STAGE_LEF,
+# STAGE_LIB and STAGE_FAST_LIB name others for a trial.
+export STAGE_LEF ?= $(project_root)/build/lfe_top/stage/lfe_stage.lef
+export STAGE_LIB ?= $(project_root)/build/lfe_top/stage/lfe_stage_slow.lib
+export STAGE_FAST_LIB ?= $(project_root)/build/lfe_top/stage/lfe_stage_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(STAGE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# libraries
+# The first threshold gives the flops and the clock buffers, as in synthesis. The SRAM
+# has one view, which serves both corners.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_FAST_LIB)
+
+# floorplan
+# The outline is worked out from the stage abstract in the floorplan hook.
+export PRE_FLOORPLAN_TCL = $(top_scripts)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(top_scripts)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(top_scripts)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# pins
+# Pins stand at least four tracks apart, so that each bus leaves its edge on every
+# other free track.
+export PRE_IO_PLACEMENT_TCL = $(top_scripts)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(top_scripts)/repair.tcl

@@ -1,0 +1,32 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid
+# M6 and M7 run over the whole L, partitions included. The M7 straps are the top's
+# supply pins. VDD and VSS straps are spread evenly, half a pitch apart.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default V6 arrays put cuts closer than the deck allows, so their pitch is set.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# partitions
+# A stage's supply pins are its M5 straps, which the top's M6 straps cross.
+define_pdn_grid -macro -cells lfe_stage -name stage -voltage_domains CORE
+add_pdn_connect -grid stage -layers {M5 M6}
+
+# staging SRAMs
+# Their supply pins are M4 bars across the macro, picked up by M5 straps of their own.
+define_pdn_grid -macro -cells fakeram_256x64 -name sram -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
