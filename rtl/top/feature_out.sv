@@ -1,6 +1,7 @@
 module feature_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic [63:0] up_data,
   input  logic        up_valid,
@@ -156,7 +157,8 @@ module feature_out (
     end
   end
 
-  assign feat_tvalid = out_valid & rst_n;
+  // a reset synchronizer of its own beside the port forces it low at once
+  assign feat_tvalid = out_valid & port_rst_n;
   assign idle = (held == 10'd0);
 
 endmodule

@@ -50,6 +50,32 @@ module lfe_top (
     .rst_out_n (core_rst_n)
   );
 
+  // copies beside the stream ports, which only force their ready and valid outputs low
+  logic pixel_port_rst_n;
+  logic weight_port_rst_n;
+  logic feature_port_rst_n;
+
+  reset_sync u_pixel_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (pixel_port_rst_n)
+  );
+
+  reset_sync u_weight_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (weight_port_rst_n)
+  );
+
+  reset_sync u_feature_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (feature_port_rst_n)
+  );
+
   reset_sync u_reg_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
@@ -174,6 +200,7 @@ module lfe_top (
   weight_loader u_weight_loader (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .port_rst_n    (weight_port_rst_n),
     .port_open     (core_ready),
     .wgt_tdata     (wgt_tdata),
     .wgt_tvalid    (wgt_tvalid),
@@ -199,6 +226,7 @@ module lfe_top (
   pixel_in u_pixel_in (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .port_rst_n    (pixel_port_rst_n),
     .port_open     (core_ready),
     .pix_tdata     (pix_tdata),
     .pix_tvalid    (pix_tvalid),
@@ -222,6 +250,7 @@ module lfe_top (
   feature_out u_feature_out (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .port_rst_n  (feature_port_rst_n),
     .up_data     (output_data),
     .up_valid    (output_valid),
     .up_credit   (output_credit),

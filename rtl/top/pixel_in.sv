@@ -1,6 +1,7 @@
 module pixel_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        port_open,
 
   input  logic [63:0] pix_tdata,
@@ -155,7 +156,8 @@ module pixel_in (
     end
   end
 
-  assign pix_tready = ready_q & rst_n;
+  // a reset synchronizer of its own beside the port forces it low at once
+  assign pix_tready = ready_q & port_rst_n;
   assign strip_idle = ~strip_active;
 
 endmodule

@@ -1,6 +1,7 @@
 module weight_loader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         port_open,
 
   input  logic [127:0] wgt_tdata,
@@ -68,7 +69,8 @@ module weight_loader (
     end
   end
 
-  assign wgt_tready = ready_q & rst_n;
+  // a reset synchronizer of its own beside the port forces it low at once
+  assign wgt_tready = ready_q & port_rst_n;
 
   // packet state and locks
   // A first beat for a stage that can be locked now waits. A start and a new packet in the
