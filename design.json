@@ -70,6 +70,8 @@
   "model": "tb/lfe_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_256x128",
     "lfe_stage"
   ],
   "platform": "asap7",
