@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/equiv.mk
 include tools/tools.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 
