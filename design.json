@@ -60,9 +60,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=weights +seed=3",
+      "+test=illegal +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_reg +seed=6",
+      "+test=reset_min +seed=7",
+      "+test=regs +seed=8",
+      "+test=protocol +seed=9",
+      "+test=mixed +seed=10",
+      "+test=reset_min +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

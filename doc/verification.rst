@@ -1,0 +1,184 @@
+Verification
+============
+
+The top-level testbench ``lfe_tb`` drives ``lfe_top`` at its ports only and checks every
+feature word against the reference model ``lfe_ref_pkg``. Both were written from
+Interfaces and registers and the Design specification, not from the RTL. The bench
+uses no hierarchical reference into the design, no DPI and no file, so it runs
+unchanged on the RTL and on netlists.
+
+Reference model
+---------------
+
+The model computes a strip through the chain of four layers as section Configuration
+of Interfaces and registers defines it. Each output channel is the wrapping 32-bit sum
+of INT8 products over the unpadded window, requantized by the exact 48-bit product,
+rounding half away from zero, the zero point and saturation. The model also gives the
+geometry of every stage, the window span and buffet capacity, and the first legality
+rule that a configuration breaks. From a strip of pixels it forms the expected feature
+words, with ``feat_tlast`` on the last word of each row, ``feat_tuser`` on the first
+word of the strip and zero bytes above the last channel.
+
+Testbench
+---------
+
+``clk_core`` runs at the period given by ``+period_ns`` (1.0 ns by default) and
+``clk_reg`` at 10 ns. The phase of ``clk_reg`` against ``clk_core`` is a fraction of a
+nanosecond that changes with ``+seed``, so the crossings are not exercised at one
+fixed phase. Pixel, weight and feature data, layer shapes, scales and stream gaps come
+from a generator seeded by ``+seed``. Bytes above the last input channel of a pixel
+and weights for lanes above ``COUT`` are random, since the engine must ignore them.
+Outputs are sampled at the falling edge of their clock and inputs change after the
+rising edge.
+
+Every run checks the following, and fails at the first miss with a line starting with
+``BENCH FAIL`` and the reason.
+
+* Each feature word equals the next expected word in data, ``feat_tlast`` and
+  ``feat_tuser``. A word with none expected fails, and words still expected when a
+  run should have ended fail, so no word can be lost or duplicated.
+* A feature beat is neither withdrawn nor changed before its transfer.
+* ``pix_tready``, ``wgt_tready`` and ``feat_tvalid`` are 0 at every ``clk_core`` edge
+  during a core reset and 2 ps after its assertion. ``pix_tready`` and ``wgt_tready``
+  are both seen at 1 within 16 cycles of the release (18 sampled edges, which allows
+  for the asynchronous release and the sampling edge).
+* ``reg_ack`` is 0 during a register reset and 2 ps after its assertion. It is a pulse
+  of one cycle, it comes only for a pending request, and a normal request completes
+  within 3 cycles of ``clk_reg``.
+* Control outputs are never unknown outside reset, nor is feature data while
+  ``feat_tvalid`` is 1.
+* After each run ``STATUS`` shows ``DONE`` with ``BUSY``, ``CFG_ERROR`` and
+  ``STAGE_ERROR`` clear.
+* A watchdog stops the run after a fixed number of ``clk_core`` cycles.
+
+Weight packets for a new run are complete before its start is written, because a
+packet still queued at the start may belong to either run.
+
+Runs
+----
+
+The sign-off command runs each line once, with ``+period_ns`` appended. The review
+items are those of Design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - plusargs
+     - what the run does
+     - review items and cases
+   * - ``+test=workload``
+     - Four 3x3 layers of 16 to 16 channels, stride 1, on two strips of 64 by 12
+       pixels, with ``feat_tready`` held at 1 and realistic scales. Prints
+       ``FIGURE cycles_per_pixel``. This is also the power workload.
+     - R5, R10, S2, S4, R16
+   * - ``+test=mixed +seed=1``, ``+test=mixed +seed=10``
+     - Three chains over 2 or 3 strips each: 1x1, 5x5 of 10 channels stride 2, 3x3,
+       1x1 stride 2; 3x3 then 1x1 stride 2, with a requantizer at shift 1 meeting exact
+       halves; 1x1 then 5x5 stride 2, with a layer at shift 0. Random gaps on both
+       streams.
+     - R2, R13, S2
+   * - ``+test=backpressure +seed=2``
+     - ``feat_tready`` low for spells of 200 to 3,000 cycles between spells of 100 to
+       2,000 cycles, then at random 60% of cycles, on multi-strip runs.
+     - S2, S4
+   * - ``+test=weights +seed=3``
+     - Packets for the next run offered right after the start's ``reg_ack``, which
+       must not reach the running run, with at most 2 beats taken while all stages
+       are locked; the next run then uses them. A start in the middle of a slow packet,
+       acknowledged only after its last beat. A start with no valid weights after a
+       core reset, acknowledged only after the packets. Packets for busy stages at
+       random gaps.
+     - R6, R9, S3
+   * - ``+test=illegal +seed=4``
+     - Each legality rule broken once (kernel code 3, ``CIN`` or ``COUT`` of 0, 17 or
+       31, 5x5 with 11 channels, ``CIN`` unequal to the previous ``COUT``, ``WIDTH`` of
+       0, 65 and 127, ``ROWS`` or ``COUNT`` of 0, a stage input narrower or shorter
+       than its kernel). Each sets ``CFG_ERROR``, keeps the earlier ``DONE`` and
+       starts nothing. A legal run follows.
+     - R13
+   * - ``+test=reset_core +seed=5``
+     - ``rst_core_n`` alone in mid-run, with all streams busy. ``STATUS`` reads 0 during
+       the reset, the register file keeps its contents, and pixels and weights held
+       valid during the reset are taken when the ready rises and give a correct run.
+     - R7, R8
+   * - ``+test=reset_reg +seed=6``
+     - ``rst_reg_n`` alone in mid-run, with register requests in flight. A read in the
+       first ``clk_reg`` cycle after release returns the reset value, and the run goes
+       on to its last word with the configuration it copied.
+     - R8
+   * - ``+test=reset_min +seed=7``, ``+test=reset_min +seed=11``
+     - Resets of exactly 40 ns (core, register and both) from a state left by random
+       traffic, followed by a correct run. Then the same three resets beginning in each
+       ``clk_reg`` cycle of the start handshake, at a random ``clk_core`` phase. A cut
+       start either runs to a correct end or leaves ``BUSY`` at 0.
+     - R7, R8
+   * - ``+test=regs +seed=8``
+     - ``ID``, unused addresses, unused bits, a write followed at once by a read of the
+       same register, back-to-back requests, a start write during a run (acknowledged,
+       no second run), a status read and a start during a core reset.
+     - S3
+   * - ``+test=protocol +seed=9``
+     - A 1x1 chain fed at full rate with a full buffet, starting with a one-channel
+       layer. A 3x3 layer of 16 channels on 64 pixels. A one-channel 3x3 layer of 16
+       outputs, whose requantizer needs more cycles than its window. A 1x1 layer before
+       a 5x5 layer of 10 channels over three strips. A 5x5 layer of 10 channels at
+       capacity 640. A 1x1 stride-2 layer of 16 channels on 64 pixels.
+     - R1, R2, R13, S1, protocol cases 2, 4 and 5
+
+Throughput figure
+-----------------
+
+The workload run records the ``clk_core`` cycle of the last word of each output row of
+its first strip. The chain is full once the first row has left, so the row period is
+the mean interval from the first to the last row of that strip. The figure is this
+period divided by the output width of stage 0 (62), rounded to the nearest integer.
+
+Results
+-------
+
+All twelve runs pass on the RTL in Verilator and in the team's simulator. The times
+below are wall-clock times of the runs, without the Verilator build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - ``clk_core`` cycles
+     - Verilator
+     - simulator
+   * - ``+test=workload``
+     - 181,114
+     - 0.6 s
+     - 0.9 s
+   * - all twelve runs
+     - 614,693
+     - 2.4 s
+     - 3.2 s
+
+The workload gives a row period of 8,928 cycles and ``FIGURE cycles_per_pixel 144``.
+
+Not covered by the testbench
+----------------------------
+
+The bench sees the ports only, so these checks belong to assertions in the RTL or to
+other runs:
+
+* no buffet bank read and written in one cycle, and a write buffer of at most two
+  words (R1, S1, protocol case 4),
+* the credit loop of exactly 4 cycles on every link and the credit equation at every
+  edge (R3, protocol cases 1 and 6),
+* no ``ctl_start`` reaching a busy stage (R16),
+* a stage with ``cfg_capacity`` below its span stopping with ``sts_error`` (protocol
+  case 3), which needs the stage's own ports,
+* unknown control outputs after reset in a four-state run, and scan shift through
+  every chain (R7, R14).
+
+A start and the first beat of a packet in the same ``clk_core`` cycle is not forced,
+because the bench cannot place a register write in a chosen core cycle. The rule that
+a span must not exceed 768 words is not exercised. With ``WIDTH`` at most 64, kernels
+of at most 5 and 2 words per pixel, the largest span is 650 words (5x5, stride 2, width
+64), so no configuration can break it. ``STAGE_ERROR`` is never set by the bench,
+since only a design fault can set it. Physical items (R4, R11, R12, R15) are checked by
+the flow and sign-off.
