@@ -35,23 +35,6 @@
   "bench": {
     "top": "lfe_tb",
     "files": [
-      "rtl/lib/clock_gate.sv",
-      "rtl/lib/reset_sync.sv",
-      "rtl/lib/sram_128x64.sv",
-      "rtl/lib/sram_256x128.sv",
-      "rtl/lib/sram_256x64.sv",
-      "rtl/lib/sync_cell.sv",
-      "rtl/stage/mac_lane.sv",
-      "rtl/stage/mac_array.sv",
-      "rtl/stage/requant.sv",
-      "rtl/stage/out_pack.sv",
-      "rtl/stage/stage_link.sv",
-      "rtl/stage/line_buffet.sv",
-      "rtl/stage/buffet_ctrl.sv",
-      "rtl/stage/window_seq.sv",
-      "rtl/stage/weight_store.sv",
-      "rtl/stage/stage_cfg.sv",
-      "rtl/stage/lfe_stage.sv",
       "rtl/top/reg_port.sv",
       "rtl/top/cfg_cdc.sv",
       "rtl/top/window_ctrl.sv",
@@ -87,7 +70,8 @@
   "model": "tb/lfe_ref_pkg.sv",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
