@@ -25,8 +25,9 @@ argument.
      - Each buffet word is read once into a holding register. Fills pass a two-word
        write buffer that writes when its bank is free, and a read of a buffered word
        is served from the buffer (see S1 for a full buffer).
-     - pipeline model, ``+test=mixed`` with a full buffet and a 1x1 layer at full rate,
-       bench assertion that no bank is read and written in one cycle
+     - pipeline model, ``+test=protocol`` with a full buffet and a 1x1 layer at full
+       rate, assertion in ``line_buffet`` that no bank is read and written in one cycle,
+       checked in every run
    * - R2
      - A read beyond the occupancy or a shrink larger than it was an error. A 3x3 layer
        feeding a 1x1 stride-2 layer shrinks 4 words with 2 filled, and the first read
@@ -42,8 +43,9 @@ argument.
      - serious
      - ``up_credit[9:0]`` and ``dn_credit[9:0]`` carry a count, which the counter adds
        in one cycle.
-     - bench assertion of the 4-cycle loop on each link in ``+test=mixed``, with a
-       stride-2 row change, pipeline model
+     - assertions in ``stage_links`` (one register between stages) and ``stage_link``
+       (pin register, then the counter), checked on every link in every run, including
+       the stride-2 row changes of ``+test=mixed``, pipeline model
    * - R4
      - With the up-link and down-link pins near one common corner, one link of each
        stage was about 115 um long, and the pins stay frozen for B0.
@@ -148,8 +150,8 @@ argument.
      - serious
      - When the buffer is full the write wins the bank and the read waits one cycle.
        The next buffet word is prefetched into the holding register.
-     - pipeline model, ``+test=mixed`` with a one-channel 1x1 layer at full rate,
-       ``+test=protocol``
+     - pipeline model, ``+test=protocol`` with a one-channel 1x1 layer at full rate and
+       a 3x3 layer of 1 and 16 channels fed every cycle
    * - S2
      - Nothing stops the lanes while the requantizer or the down link is busy. A 1x1
        layer of 1 to 16 channels completes a pixel in each cycle while the requantizer
@@ -199,8 +201,8 @@ argument.
      - The configuration, start and weight buses of all stages pass the same number of
        registers. The window controller ignores stage status for a guard interval
        longer than the round trip after each start.
-     - ``+test=workload`` over several strips, checking the words of each strip, bench
-       assertion that no ``ctl_start`` reaches a busy stage
+     - ``+test=workload`` over several strips, checking the words of each strip, and
+       an assertion in the stage that no start reaches it while it is busy
    * - R17
      - The SRAMs need 50 ps of hold on all inputs at all corners. With the platform's
        hold buffer alone (BUFx2, about 11 ps at FF), three per SRAM input and two per
