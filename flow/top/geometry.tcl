@@ -61,8 +61,8 @@ set input_band_bottom [expr {$die_height - $input_band}]
 # output band
 # The two SRAMs stand one above the other against the east and bottom core edges, pins
 # facing west, so that the read side of feature_out sits between them, stage 3 and the
-# feature pins.
+# feature pins. Four rows between them keep the lower one's top pins routable.
 set output_sram_x [expr {$die_width - $core_margin - $sram_width}]
-set output_sram_y(0) [expr {$core_margin + $sram_height}]
+set output_sram_y(0) [expr {$core_margin + $sram_height + 4 * $row_height}]
 set output_sram_y(1) $core_margin
 set output_band_left [expr {$die_width - $output_band}]

@@ -30,3 +30,20 @@ define_pdn_grid -macro -cells fakeram_256x64 -name sram -voltage_domains CORE -h
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The stage abstracts show their shapes as they are, so the top's M5 straps would fill
+# the gaps between them. Routing blockages keep M5 off the stages while the grid is
+# built, and pdn_finish.tcl removes them so that the router can reach the stage pins.
+set block [ord::get_db_block]
+set m5 [[$block getTech] findLayer M5]
+set margin [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
+set ::stage_fences {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lfe_stage"} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend ::stage_fences [odb::dbObstruction_create $block $m5 \
+        [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}

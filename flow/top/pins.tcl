@@ -11,16 +11,19 @@ proc port_names {patterns} {
 # pixel stream
 # The pixel pins face the ISP across the notch's inner edge, level with the input band,
 # where no place_pins slot exists, so they are placed one by one on M4 in bit order.
+# The router counts the notch as a wide obstruction, so each pin ends two M4 pitches
+# short of the edge, which clears the 72 nm that wide metal needs.
 set pixel_ports [port_names {pix_tdata[*] pix_tvalid pix_tlast pix_tuser pix_tready}]
 set track 0.048
 set pin_length 0.2
+set notch_gap [expr {2 * $track}]
 set span_bottom [expr {$input_band_bottom + $edge}]
 set span_top [expr {$die_height - $edge}]
 set pitch [expr {floor(($span_top - $span_bottom) / [llength $pixel_ports] / $track) * $track}]
 set y [expr {$span_bottom + 0.012 - fmod($span_bottom, $track)}]
 foreach name $pixel_ports {
     place_pin -pin_name $name -layer M4 \
-        -location [list [expr {$arm_width - $pin_length / 2}] $y] \
+        -location [list [expr {$arm_width - $notch_gap - $pin_length / 2}] $y] \
         -pin_size [list $pin_length 0.024]
     set y [expr {$y + $pitch}]
 }

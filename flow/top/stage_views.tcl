@@ -4,8 +4,13 @@ foreach lib $::env(STAGE_LIBS) {
     read_liberty $lib
 }
 read_db $::env(STAGE_DB)
+
+# abstract
+# The partition's shapes are written as they are, unbloated. A closed abstract covered
+# its M5 pins (DRT-0073 on 534 pins), and shapes bloated by the default factor left 44
+# router violations at the stage pins.
 if {$::env(STAGE_CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(STAGE_VIEW_DIR)/lfe_stage.lef
+    write_abstract_lef -bloat_factor 0 $::env(STAGE_VIEW_DIR)/lfe_stage.lef
 }
 
 # timing view
