@@ -26,9 +26,14 @@ module out_pack (
   logic [63:0] assembly;
   logic [63:0] assembled;
 
+  // each byte lane takes a constant select, because a variable part-select write here is
+  // flattened to a select with a negative offset, which Verilator reads as offset zero
   always_comb begin
     assembled = in_word_first ? 64'd0 : assembly;
-    assembled[8 * in_byte +: 8] = in_value;
+    for (int index = 0; index < 8; index++) begin
+      if (in_byte == 3'(index))
+        assembled[8 * index +: 8] = in_value;
+    end
   end
 
   always_ff @(posedge clk) begin
