@@ -83,6 +83,10 @@ pnr-always:
 
 $(eval $(call pnr_level,lfe_stage))
 
+# The tree builder is bounded to 30 ps of skew, since it otherwise spends skew on timing,
+# and its SLVT buffers aim at 55 ps of leaf slew.
+lfe_stage_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+
 # floorplan and scan targets of the partition, and a damaged copy that the check must fail
 .PHONY: lfe_stage-check lfe_stage-check-bad lfe_stage-ci
 lfe_stage-check:
@@ -100,3 +104,65 @@ lfe_stage-check-bad:
 
 lfe_stage-ci: lfe_stage-placed
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-check lfe_stage-check-bad
+
+# clock tree, routing and the finished layout of the partition
+lfe_stage_4_1_cts = $(ROOT)/flow/scripts/cts_prepare.tcl $(ROOT)/flow/scripts/cts_finish.tcl
+lfe_stage_late_restarts = 4_1_cts
+$(foreach stage,$(lfe_stage_late_restarts),$(eval $(call pnr_restart,lfe_stage,$(stage))))
+lfe_stage_late_stamps = $(foreach stage,$(lfe_stage_late_restarts),$(lfe_stage_pnr)/stamps/$(stage))
+
+.PHONY: lfe_stage-cts lfe_stage-grt lfe_stage-route lfe_stage-final lfe_stage-gds
+lfe_stage-cts: lfe_stage-place $(lfe_stage_late_stamps)
+	$(lfe_stage_flow) cts
+
+lfe_stage-grt: lfe_stage-cts
+	$(lfe_stage_flow) grt
+
+lfe_stage-route: lfe_stage-grt
+	$(lfe_stage_flow) route
+
+# The flow writes a routed database even where the router gave up with violations left, so
+# the last count of its log is held to zero.
+ROUTE_LOG ?= $(lfe_stage_logs)/5_2_route.log
+.PHONY: lfe_stage-route-clean
+lfe_stage-route-clean:
+	@last=$$(grep -h 'Number of violations' $(ROUTE_LOG) | tail -1); \
+	if [ -z "$$last" ]; then echo "lfe_stage: no violation count in $(ROUTE_LOG)"; exit 1; fi; \
+	case "$$last" in *"violations = 0.") echo "lfe_stage: routed without violations";; \
+	  *) echo "lfe_stage: the router left violations: $$last"; exit 1;; esac
+
+# the flow's final report, GDS merge and DEF, under the names that sign-off reads
+lfe_stage-final: lfe_stage-route
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean
+	$(lfe_stage_flow) finish
+	ln -sf $(lfe_stage_results)/6_final.def $(lfe_stage_pnr)/final.def
+	ln -sf $(lfe_stage_results)/6_final.gds $(lfe_stage_pnr)/final.gds
+	ln -sf $(lfe_stage_results)/6_final.v $(lfe_stage_pnr)/final.v
+
+lfe_stage-gds: lfe_stage-final
+
+# figures of the routed partition for the run record
+.PHONY: lfe_stage-route-report
+lfe_stage-route-report:
+	$(lfe_stage_flow) command OR_ARGS="-exit $(ROOT)/flow/scripts/report_route.tcl" > $(lfe_stage_logs)/6_8_report.log 2>&1
+	@grep -E '^(worst slack|tns|core|cells|utilization|slvt|hold cells|clock)' $(lfe_stage_logs)/6_8_report.log
+	@grep -h -E '^Total  |GRT-9011' $(lfe_stage_logs)/5_1_grt.log | head -2
+	@grep -h 'Number of violations' $(lfe_stage_logs)/5_2_route.log | tail -1
+
+# abstract and timing views, one corner a session
+lfe_stage_views = $(ROOT)/build/lfe_stage/views
+.PHONY: lfe_stage-views
+lfe_stage-views: lfe_stage-final
+	mkdir -p $(lfe_stage_views)
+	for corner in slow typical fast; do \
+	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_views) $(lfe_stage_flow) command \
+	    OR_ARGS="-exit $(ROOT)/flow/scripts/views.tcl" > $(lfe_stage_logs)/6_9_views_$$corner.log 2>&1 \
+	    || { tail -20 $(lfe_stage_logs)/6_9_views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(lfe_stage_views)
+
+.PHONY: lfe_stage-route-image
+lfe_stage-route-image:
+	cd $(lfe_stage_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="" IMAGE_DEF=6_final.def \
+	  IMAGE=$(ROOT)/build/lfe_stage/routed.png $(OPENROAD_RUN) $(ROOT)/flow/scripts/image.tcl
+	convert $(ROOT)/build/lfe_stage/routed.png -colors 16 $(ROOT)/build/lfe_stage/routed.png

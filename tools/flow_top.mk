@@ -5,11 +5,11 @@
 lfe_top_netlist = $(ROOT)/build/lfe_top/synth/synth.v
 lfe_top_stage_views = $(ROOT)/build/lfe_top/stage
 
-# The partition's own timing views are used once its flow has written them. The abstract
-# is always the top's own, written unbloated from the partition's newest database,
-# because the partition's closed abstract covers its M5 pins (DRT-0073 on 534 pins).
+# The partition's own views are used once its flow has written them, before that the
+# top's own from the partition's newest database. Both abstracts are written unbloated,
+# because a closed abstract covers the partition's M5 pins (DRT-0073 on 534 pins).
 lfe_top_stage_view = $(firstword $(wildcard $(ROOT)/build/lfe_stage/views/$(1)) $(lfe_top_stage_views)/$(1))
-export STAGE_LEF ?= $(lfe_top_stage_views)/lfe_stage.lef
+export STAGE_LEF ?= $(call lfe_top_stage_view,lfe_stage.lef)
 export STAGE_LIB ?= $(call lfe_top_stage_view,lfe_stage_slow.lib)
 export STAGE_FAST_LIB ?= $(call lfe_top_stage_view,lfe_stage_fast.lib)
 export STAGE_GDS ?= $(ROOT)/build/lfe_stage/pnr/final.gds
