@@ -104,7 +104,7 @@ foreach inst [$block getInsts] {
     }
     fakeram_256x128 {
       lappend weights $inst
-      if {$orient ne "R0" || [$box xMax] != [$core xMax] || [$box yMax] != [$core yMax]} {
+      if {$orient ne "R0" || [$box xMax] != [$core xMax] || [$core yMax] - [$box yMax] >= 0.048 * $dbu} {
         fault "weight store $name is not R0 at the north-east corner"
       }
     }
@@ -224,7 +224,7 @@ proc output_net {inst} {
   return NULL
 }
 
-# loads through buffers and inverters
+# loads through buffers, delay cells and inverters
 proc loads_of {net} {
   set pins {}
   set ports {}
@@ -240,7 +240,7 @@ proc loads_of {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
         lappend pending [output_net $inst]
       } else {
         lappend pins [list $inst [[$iterm getMTerm] getName]]

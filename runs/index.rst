@@ -67,3 +67,64 @@ gives its reasons and reports.
      - 6,259
      - 51.7%
      - 3.2%
+
+Routed runs
+-----------
+
+Each row is one layout of ``lfe_stage`` taken to GDS with ``make -f tools/flow.mk
+lfe_stage-final`` and measured with ``lfe_stage-route-report`` on extracted parasitics.
+Setup and hold are the worst over SS and FF with propagated clocks. Insertion is the mean
+clock arrival of the registers at SS. The records are titled Stage route and their number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 9 6 9 9 8 10 8 7 9
+
+   * - run
+     - layout
+     - stage reached
+     - worst setup slack (ps)
+     - TNS (ps)
+     - worst hold slack (ps)
+     - global route overflow
+     - router violations
+     - design area (um2)
+     - utilization
+     - SLVT
+     - insertion (ps)
+   * - 01
+     - run 04 placement, SRAM clock buffers halfway
+     - GDS
+     - +78.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6,290
+     - 52.0%
+     - 4.3%
+     - 158.6
+   * - 02
+     - pins moved, ICGx8DC gates
+     - GDS, sign-off
+     - +32.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 6,295
+     - 52.0%
+     - 3.6%
+     - 152.8
+   * - 03
+     - clock pin at the middle of the south edge, leaves at 55 ps, SRAMs at leaf level
+     - GDS, sign-off
+     - +50.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,277
+     - 51.9%
+     - 4.2%
+     - 141.0

@@ -24,6 +24,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the bench runs the stage inside the top, whose staging memories need their model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -41,3 +46,8 @@ load_ff = 10
 what = "unread_input"
 names = ["up_last", "scan_mode", "cfg_cin[4]", "cfg_cout[4]"]
 reason = "the stage frames its input by counting words and has no test-mode logic, and CIN and COUT (1 to 16) are kept as CIN - 1 and COUT - 1 in four bits"
+
+# the specification's macro powers, added to what the SRAM views give, for the IR drop
+[power]
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram_256x128 = 3.5

@@ -21,7 +21,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform assigns its own list after this file is read, so the list is forced here.
 # DFFHQx4 has no scan twin, SDFL is the falling-edge scan flop, and SDFH stays free for sizing.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*
+# The platform's *xp* is spelled out by family, so that the HB delay cells stay free for
+# hold repair at the SRAM inputs.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* I*xp*_ASAP7* \
+                                 M*xp*_ASAP7* X*xp*_ASAP7* HA*xp*_ASAP7* DFFHQx4* SDFL* ICG*
 
 # floorplan
 export DIE_AREA          = 0 0 86.454 141.75
@@ -46,3 +49,17 @@ export IO_PLACER_V           = M5
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(STAGE_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(STAGE_SCRIPTS)/place_checks.tcl
+
+# clock tree
+# The tree is built from SLVT buffers with skew bounded at 30 ps, and its leaves aim at
+# 55 ps of slew, which gave the earliest tree (7 ps before 50 ps, 14 ps before 45 ps).
+# The tree builder's options for this are set in the tools' make rules.
+export LFE_STAGE_SDC         = $(STAGE_ROOT)/constraints/lfe_stage.sdc
+export PRE_CTS_TCL           = $(STAGE_SCRIPTS)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(STAGE_SCRIPTS)/cts_finish.tcl
+# Hold inside a partition reads a few ps worse in flat timing of the top than alone.
+export HOLD_SLACK_MARGIN     = 15
+
+# reports
+export SKIP_REPORT_METRICS   = 1

@@ -6,5 +6,5 @@ foreach flavour {R L SL} {
 foreach lef [concat [glob $platform/lef/fakeram*.lef] $::env(IMAGE_LEFS)] {
   read_lef $lef
 }
-read_def placed.def
+read_def [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "placed.def"}]
 save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -17,6 +17,9 @@ proc macros_of {block master_name} {
 }
 
 # buffet column on the west edge
+# Banks stand 0.096 um apart, because the M4 obstruction of one bank ends 0.048 um below the
+# first pin of the next, which the router cannot meet. The gap is less than a row, so no
+# cell fits into it.
 set banks [macros_of $block fakeram7_128x64]
 if {[llength $banks] != 6} {
   error "expected 6 buffet banks, found [llength $banks]"
@@ -24,7 +27,7 @@ if {[llength $banks] != 6} {
 set y $core_bottom
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $core_left $y] -orientation MY -exact
-  set y [expr {$y + [[$bank getMaster] getHeight] / double($dbu)}]
+  set y [expr {$y + [[$bank getMaster] getHeight] / double($dbu) + 0.096}]
 }
 
 # weight store at the north-east corner
@@ -35,8 +38,12 @@ if {[llength $weights] != 1} {
 set weight [lindex $weights 0]
 set weight_width [expr {[[$weight getMaster] getWidth] / double($dbu)}]
 set weight_height [expr {[[$weight getMaster] getHeight] / double($dbu)}]
+# The SRAM pins lie 0.060 + 0.048 k above the macro origin and M4 tracks at 0.012 + 0.048 k, so
+# the origin is pulled down onto a multiple of 0.048 to put every pin on a track. The core top
+# (141.75) is not one, and the store ends 6 nm below it.
+set weight_y [expr {floor(($core_top - $weight_height) / 0.048 + 1e-6) * 0.048}]
 place_macro -macro_name [$weight getName] \
-  -location [list [expr {$core_right - $weight_width}] [expr {$core_top - $weight_height}]] \
+  -location [list [expr {$core_right - $weight_width}] $weight_y] \
   -orientation R0 -exact
 
 foreach inst [concat $banks $weights] {
