@@ -13,13 +13,14 @@ include tools/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: help model bench mutants early ci ci-function ci-layout ci-early
+.PHONY: help model bench early ci ci-function ci-layout ci-early signoff
 
 help:
 	@echo "make model      protocol models (not run in CI)"
 	@echo "make synth      synthesis of both levels"
 	@echo "make lfe_stage-place / top-place   placement of each level"
 	@echo "make ci         the checks that CI runs"
+	@echo "make signoff    both levels rebuilt to GDS, signed off, and the own checks"
 
 model:
 	$(MAKE) -C model
@@ -40,3 +41,11 @@ ci-early: ci-layout synth-lfe_top
 	$(SIGNOFF) run signoff/lfe_top.toml --early build/lfe_top/synth/synth.v
 
 ci: tools-check ci-function ci-layout ci-early
+
+# every level from its sources to GDS, the sign-off of each, then the project's own checks
+signoff: tools-check synth lfe_stage-views lfe_top-final
+	status=0; \
+	$(SIGNOFF) run signoff/lfe_stage.toml || status=1; \
+	$(SIGNOFF) run signoff/lfe_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
