@@ -128,3 +128,73 @@ clock arrival of the registers at SS. The records are titled Stage route and the
      - 51.9%
      - 4.2%
      - 141.0
+
+Top runs
+--------
+
+Each row is one layout of ``lfe_top`` made with ``make lfe_top-placed`` or ``make
+lfe_top-final`` on the partition's views of its time, measured with ``lfe_top-timing``.
+Setup is at SS and hold at FF; clocks are ideal at placement and propagated after the
+tree. The records are titled Top outline, Top placement and Top route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 10 8 10 10 10 10
+
+   * - run
+     - layout
+     - stage reached
+     - worst setup slack (ps)
+     - TNS (ps)
+     - worst hold slack (ps)
+     - global route overflow
+     - router violations
+     - cell area (um2)
+   * - P1
+     - stock placement, placed partition stand-in
+     - placement
+     - -343.9
+     - -3,634.9
+     - +2.5
+     - not run
+     - not run
+     - not recorded
+   * - P2
+     - setup repair before detailed placement
+     - placement
+     - -29.8
+     - -49.8
+     - +2.9
+     - 2
+     - not run
+     - not recorded
+   * - P3
+     - port reset synchronizers, top scan chains 4 and 5
+     - placement
+     - +35.0
+     - 0
+     - +10.5
+     - 0
+     - not run
+     - 2,348
+   * - R1
+     - clock tree, M6 and M7 grid, routing to M7 on the partition's run 03
+     - GDS
+     - +73.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,500
+   * - R2
+     - R1 rebuilt on the partition's unbloated abstract and final views
+     - GDS
+     - +109.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,507.6
+
+The project's own checks are recorded in Own checks, and the first synthesis of both
+levels in First synthesis.
