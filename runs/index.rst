@@ -192,7 +192,7 @@ tree. The records are titled Top outline, Top placement and Top route.
      - +109.7
      - 0
      - +10.0
-     - 0
+     - 5 tracks
      - 0
      - 2,507.6
 
