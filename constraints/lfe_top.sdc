@@ -98,9 +98,8 @@ set_output_delay {*}$reg -max 2000 [get_ports {scan_out[5]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[5]}]
 
 # resets
-# Both resets are asynchronous pins. Their paths into the reset synchronizers, into the
-# outputs that the synchronizers force low, and in shift mode past the synchronizers to
-# the flops behind them are bounded to 1000 ps, and hold is not checked on them.
+# Both resets are asynchronous pins that reach only the clears of their synchronizers, in
+# every mode. Those paths are bounded to 1000 ps, and hold is not checked on them.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 

@@ -124,7 +124,7 @@ Top ports
    * - ``scan_mode``
      - in
      - both
-     - test mode; each reset pin then also gates its synchronized reset directly
+     - test mode (passed to the stages; the reset synchronizers are not bypassed)
    * - ``scan_in[5:0]``
      - in
      - both
@@ -402,9 +402,9 @@ Resets
 Each reset is asynchronous at its pin and synchronized in the top. Its minimum length is
 4 periods of ``clk_reg`` (40 ns), with both clocks running, for each reset. This covers the
 two synchronizer stages of each domain, the registered reset pipeline into every stage,
-and the two synchronizer stages through which the other domain sees the reset. In scan
-mode each reset pin also gates its synchronizer output directly, so a tester's reset
-acts in the cycle in which it asserts.
+and the two synchronizer stages through which the other domain sees the reset. The
+synchronizers are used in scan mode too, where a reset asserts at once and releases after
+two clock edges.
 
 .. list-table::
    :header-rows: 1

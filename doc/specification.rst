@@ -343,10 +343,10 @@ paths are used, and each exception carries its reason beside it in the constrain
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each is
 synchronized in the top by ``reset_sync``, which asserts at once and releases after two
-synchronizer stages. While ``scan_mode`` is 1 the reset pin also gates the synchronizer
-output directly, so a tester's reset takes effect in the cycle in which it asserts. The
-gate is an AND rather than a multiplexer, so in functional mode the raw pin reaches only
-the synchronizer flops. Below the
+synchronizer stages. The synchronizers have no scan bypass. A tester's reset still
+asserts at once through the clear of the synchronizer flops and releases after two clock
+edges, and the raw pin reaches only the synchronizer flops in every mode, so no path runs
+from a reset pin to an output in shift mode. Below the
 synchronizers all flops have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. The core reset reaches each partition through its registered
 ``rst_core_n`` port and is pipelined inside it.

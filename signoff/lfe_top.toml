@@ -67,11 +67,4 @@ reason = "the register file is held while the start request is up and is copied 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each asserted at once and released through its own reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "with scan_mode high the reset pins reach the flops past the synchronizers, and the tester drives them directly"
+reason = "asynchronous reset pins, each asserted at once and released through its own reset_sync, which scan mode does not bypass"

@@ -1,7 +1,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic scan_mode,
   output logic rst_out_n
 );
 
@@ -16,8 +15,8 @@ module reset_sync (
     end
   end
 
-  // an AND, not a mux: a mux's consensus term would let the raw pin reach the flops in
-  // functional mode, past the case analysis on scan_mode
-  assign rst_out_n = stages[1] & (rst_in_n | ~scan_mode);
+  // no scan bypass: the pin then reaches only these two flops in every mode, and a tester's
+  // reset still asserts at once through their clear
+  assign rst_out_n = stages[1];
 
 endmodule

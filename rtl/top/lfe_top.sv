@@ -46,7 +46,6 @@ module lfe_top (
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
     .rst_out_n (core_rst_n)
   );
 
@@ -58,28 +57,24 @@ module lfe_top (
   reset_sync u_pixel_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
     .rst_out_n (pixel_port_rst_n)
   );
 
   reset_sync u_weight_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
     .rst_out_n (weight_port_rst_n)
   );
 
   reset_sync u_feature_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
     .rst_out_n (feature_port_rst_n)
   );
 
   reset_sync u_reg_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
-    .scan_mode (scan_mode),
     .rst_out_n (reg_rst_n)
   );
 
