@@ -123,7 +123,10 @@ items are those of Design review.
        layer. A 3x3 layer of 16 channels on 64 pixels. A one-channel 3x3 layer of 16
        outputs, whose requantizer needs more cycles than its window. A 1x1 layer before
        a 5x5 layer of 10 channels over three strips. A 5x5 layer of 10 channels at
-       capacity 640. A 1x1 stride-2 layer of 16 channels on 64 pixels.
+       capacity 640. A 1x1 stride-2 layer of 16 channels on 64 pixels. Strips of 24
+       rows by 4 pixels through 1x1 layers. A one-channel 3x3 layer on strips of 64 by
+       16 and a 3x3 stride-2 layer of 9 channels on 64 by 9, both fed in bursts of up to
+       30 and 12 words at full rate between gaps of up to 10 and 40 cycles.
      - R1, R2, R13, S1, protocol cases 2, 4 and 5
 
 Throughput figure
@@ -138,7 +141,8 @@ Results
 -------
 
 All twelve runs pass on the RTL in Verilator and in the team's simulator. The times
-below are wall-clock times of the runs, without the Verilator build.
+below are wall-clock times of the runs, without the Verilator build. The simulator
+compiles at the start of every run, and its times include that.
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +155,105 @@ below are wall-clock times of the runs, without the Verilator build.
    * - ``+test=workload``
      - 181,114
      - 0.6 s
-     - 0.9 s
+     - 1.0 s
+   * - ``+test=protocol +seed=9``
+     - 133,866
+     - 0.4 s
+     - 0.6 s
    * - all twelve runs
-     - 614,693
-     - 2.4 s
-     - 3.2 s
+     - 678,613
+     - 2.2 s
+     - 5.5 s
 
 The workload gives a row period of 8,928 cycles and ``FIGURE cycles_per_pixel 144``.
+
+Mutants
+-------
+
+The mutant check of sign-off draws 30 mutants over all modules and 20 in control
+logic, and the runs must catch 26 and 14 of them. On the partition the mutants sit in
+``lfe_stage``, which the bench reaches through the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - all modules
+     - control logic
+   * - ``lfe_stage``
+     - 25 of 30
+     - 15 of 20
+   * - ``lfe_top``
+     - 28 of 30
+     - 16 of 20
+
+Two scenarios of ``+test=protocol +seed=9`` are aimed at the partition's draw, and
+that run catches both mutants. The strips of 24 rows take the output row counter of
+stage 0 past 16, so a stuck bit 4 of ``out_y`` keeps the stage from reaching its last
+row and the run times out. The burst-fed 3x3 layers at width 64 make the window read
+the newest word while the write buffer holds one word on each side of a bank boundary
+(addresses 127 and 128). With the second entry's address compare broken, that read
+goes to the bank and returns an old word.
+
+The top's draw passes both bars. Its survivors were not examined further: in the main
+set, the credit count of stage 2's down link decremented in every cycle and bit 61 of
+stage 2's packer assembly stuck at 1, and in the control set, the start request of the
+register port, the enable of ``term_act`` in stage 0, the start enable of
+``channel_last`` in stage 1 and the hold check of stage 2's read request.
+
+The survivors below cannot be shown at the ports of ``lfe_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - ``buffet_ctrl.sv`` line 138, write buffer count of 2 after a start or reset
+     - The two stale entries drain in the two cycles after the stage's ``start`` flop.
+       The first word of a strip reaches the buffet three cycles after that flop at the
+       earliest (the pixel source's send register, the link register and the stage's
+       up-link register), and the strip writes every address again before it reads it.
+   * - ``stage_link.sv`` line 40, ``dn_last`` stuck at 0
+     - The top carries ``dn_last`` of stages 0 to 2 only to ``up_last`` of the next
+       stage, which the stage does not read, and leaves that of stage 3 open. The output
+       frames its rows by counting words.
+   * - ``window_seq.sv`` line 213, ``pixel_row_end`` set to 1 by a start
+     - The flag reaches only ``dn_last``, through the requantizer's row flag and the
+       packer queue, as above.
+   * - ``buffet_ctrl.sv`` line 35, bit 9 of the head wrap
+     - The head then stays 768 above its true value until it passes 1023, and the read
+       address wrap still gives the right bank unless head and offset together pass 1535.
+       That needs an offset of at least 513, so a 5x5 layer of two-word pixels at width
+       64, with the true head between 247 and 255. At width 64 every row starts at a
+       multiple of 128 words and the head moves at most 118 words within a row, so it
+       never lies there. The mutated RTL, simulated outside sign-off on such layers at
+       strides 1 and 2 past the wrap, gave correct words.
+   * - ``requant.sv`` line 58, bit 2 of the channel in the issue condition
+     - The requantizer then waits for a free packer slot at channel 4 or 12 of a word as
+       well as at its first channel. Words and their order are unchanged, and only the
+       cycle of ``feat_tvalid`` moves, which the bench does not check.
+   * - ``buffet_ctrl.sv`` line 55, fill beyond capacity never an error
+     - Each producer starts with the capacity of the next stage as its credit, so a fill
+       beyond capacity needs a design fault elsewhere.
+   * - ``window_seq.sv`` line 213, ``term_valid`` not cleared by a reset or start
+     - Its next value is ``emit``, which is 0 in a reset (``busy`` is 0) and at every
+       start (the holding registers of the finished strip are empty).
+   * - ``stage_cfg.sv`` line 90, ``shift`` loaded in every cycle but the start
+     - The stage's configuration inputs change only when a new run's configuration is
+       copied, while every stage is idle and at least ten cycles before its first
+       ``ctl_start``, so ``shift`` holds the same value.
+   * - ``out_pack.sv`` line 41, assembly loaded in every cycle
+     - The requantizer issues the channels of a word in consecutive cycles, so the next
+       valid channel after a gap is always the first of a word, which clears the
+       assembly.
+   * - ``requant.sv`` line 63, ``active`` and ``channel`` not reset
+     - A reset clears the packer's reserved count, so the requantizer finishes the word
+       it was issuing within 16 cycles, well inside the 40 cycles of the shortest core
+       reset, and is idle when the reset ends.
+
+The partition therefore stays at 25 of 30 in its main draw, one short of the bar.
 
 Not covered by the testbench
 ----------------------------

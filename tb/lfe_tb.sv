@@ -164,6 +164,10 @@ module lfe_tb;
   beat_t expect_queue[$];
 
   int pix_idle_percent = 0;
+  int pix_burst_max = 0;
+  int pix_gap_max = 0;
+  int pix_spell_left = 0;
+  bit pix_spell_gap = 1'b0;
   int wgt_idle_percent = 0;
   int feat_mode = 0;
   int feat_busy_percent = 0;
@@ -290,9 +294,17 @@ module lfe_tb;
       wgt_tvalid <= 1'b0;
       flush_streams = 1'b0;
     end else begin
-      // pixel source
+      // pixel source, at random gaps or in bursts at full rate
+      if (pix_burst_max > 0) begin
+        if (pix_spell_left == 0) begin
+          pix_spell_gap = !pix_spell_gap;
+          pix_spell_left = pix_spell_gap ? stream_range(1, pix_gap_max) : stream_range(1, pix_burst_max);
+        end
+        pix_spell_left--;
+      end
       if (!(pix_tvalid === 1'b1 && pix_tready_s !== 1'b1)) begin
-        if (pixel_queue.size() > 0 && stream_percent() >= pix_idle_percent) begin
+        if (pixel_queue.size() > 0 && !(pix_burst_max > 0 && pix_spell_gap)
+            && stream_percent() >= pix_idle_percent) begin
           pix_tvalid <= 1'b1;
           pix_tdata <= pixel_queue[0].data;
           pix_tlast <= pixel_queue[0].last;
@@ -1219,6 +1231,24 @@ module lfe_tb;
     // row changes of a 1x1 stride-2 layer shrink whole rows
     cfg = make_chain(64, 6, 2, '{1, 1, 1, 1}, '{2, 1, 1, 1}, '{16, 16, 4, 4, 4});
     legal_run(cfg, 2, 1'b1, "1x1 stride 2 with 16 channels at width 64");
+
+    // stage 0 counts past 16 output rows
+    feat_mode = 0;
+    cfg = make_chain(4, 24, 2, '{1, 1, 1, 1}, '{1, 1, 1, 1}, '{2, 2, 2, 2, 2});
+    legal_run(cfg, 2, 1'b1, "24 rows of 4 pixels");
+
+    // bursts at full rate keep the window at the fill front. At width 64 image rows start on
+    // buffet bank boundaries, so the newest word can be read while the write buffer holds one
+    // word on each side of a boundary.
+    pix_burst_max = 30;
+    pix_gap_max = 10;
+    cfg = make_chain(64, 16, 3, '{3, 1, 1, 1}, '{1, 1, 1, 1}, '{1, 2, 2, 2, 2});
+    legal_run(cfg, 3, 1'b1, "greyscale 3x3 at width 64 fed in bursts");
+    pix_burst_max = 12;
+    pix_gap_max = 40;
+    cfg = make_chain(64, 9, 2, '{3, 1, 1, 1}, '{2, 1, 1, 1}, '{9, 2, 2, 2, 2});
+    legal_run(cfg, 2, 1'b1, "3x3 stride 2 with 9 channels at width 64 fed in bursts");
+    pix_burst_max = 0;
   endtask
 
   // sequence
@@ -1235,6 +1265,7 @@ module lfe_tb;
     case (test_name)
       "workload": default_cycles = 250000;
       "reset_min": default_cycles = 200000;
+      "protocol": default_cycles = 300000;
       default: default_cycles = 150000;
     endcase
     if (!$value$plusargs("max_cycles=%d", max_cycles))
