@@ -159,6 +159,7 @@ lfe_stage-views: lfe_stage-final
 	    OR_ARGS="-exit $(ROOT)/flow/scripts/views.tcl" > $(lfe_stage_logs)/6_9_views_$$corner.log 2>&1 \
 	    || { tail -20 $(lfe_stage_logs)/6_9_views_$$corner.log; exit 1; }; \
 	done
+	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_views)/lfe_stage.lef
 	ls -l $(lfe_stage_views)
 
 .PHONY: lfe_stage-route-image
