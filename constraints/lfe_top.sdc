@@ -103,11 +103,6 @@ set_output_delay {*}$reg -min 0 [get_ports {scan_out[5]}]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
-# reg_ack falls with the register reset itself and is read by the host only after the reset
-# ends, so this one path is not timed. The 4500 ps output budget of the register port would
-# leave it no time within the 1000 ps bound.
-set_false_path -from [get_ports rst_reg_n] -to [get_ports reg_ack]
-
 # clock domain crossings
 # cfg_cdc hands the register file over by a request and acknowledge through sync_cell,
 # and each status bit has its own sync_cell. Each crossing is bounded to 1000 ps, one

@@ -5,13 +5,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # M6 and M7 run over the whole L, partitions included. The M7 straps are the top's
-# supply pins. VDD and VSS straps are spread evenly, half a pitch apart.
+# supply pins. VDD and VSS straps are spread evenly, half a pitch apart. At pitches of
+# 5.4 um on M6 and 10.8 um on M7 the drop at the far stages was 2.2% and 2.4%, against
+# the top's share of 2.0%, so both pitches are halved.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
