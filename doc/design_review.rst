@@ -201,8 +201,9 @@ argument.
      - The configuration, start and weight buses of all stages pass the same number of
        registers. The window controller ignores stage status for a guard interval
        longer than the round trip after each start.
-     - ``+test=workload`` over several strips, checking the words of each strip, and
-       an assertion in the stage that no start reaches it while it is busy
+     - ``+test=workload`` and ``+test=mixed`` over several strips, checking the words
+       of each strip (no assertion in the stage yet checks that a start never meets a
+       busy stage)
    * - R17
      - The SRAMs need 50 ps of hold on all inputs at all corners. With the platform's
        hold buffer alone (BUFx2, about 11 ps at FF), three per SRAM input and two per
@@ -220,6 +221,16 @@ argument.
        M3 and M5, which take 5.9 um.
      - floorplan check in CI (channel widths), congestion map and global route overflow
        of the placed partition
+
+   * - R19
+     - The stages carry ``dn_last`` to the next stage's ``up_last``, which no stage reads,
+       and ``feature_out`` counts the words of a row for ``feat_tlast`` instead of using
+       stage 3's ``dn_last``. The row-end logic behind ``dn_last`` therefore shows at no
+       port of the top, and mutants on it survive every test.
+     - minor
+     - None at A0, because the plan fixes the partition ports and the count gives the
+       same ``feat_tlast``. The logic is left as is and the survivors are listed.
+     - mutant survivors 15 and 16 of the partition (Verification, section Mutants)
 
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.
