@@ -30,9 +30,16 @@ bench:
 	$(SIGNOFF) run signoff/lfe_stage.toml --only lock,design,bench --out build/signoff/bench_lfe_stage
 	$(SIGNOFF) run signoff/lfe_top.toml --only lock,design,bench --out build/signoff/bench_lfe_top
 
-ci-function:
-	$(SIGNOFF) run signoff/lfe_stage.toml --only lock,design,bench,mutants --out build/signoff/ci_lfe_stage
-	$(SIGNOFF) run signoff/lfe_top.toml --only lock,design,bench,mutants --out build/signoff/ci_lfe_top
+# both levels side by side, each in its own folder
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+ci-function: build-folder
+	$(SIGNOFF) run signoff/lfe_stage.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_lfe_stage \
+	  > build/ci_function_lfe_stage.log 2>&1 & stage=$$!; \
+	$(SIGNOFF) run signoff/lfe_top.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_lfe_top \
+	  > build/ci_function_lfe_top.log 2>&1 & top=$$!; \
+	status=0; wait $$stage || status=1; wait $$top || status=1; \
+	cat build/ci_function_lfe_stage.log build/ci_function_lfe_top.log; exit $$status
 
 ci-layout: synth-lfe_stage lfe_stage-ci lfe_stage-equiv lfe_stage-equiv-bad
 
@@ -49,3 +56,7 @@ signoff: tools-check synth lfe_stage-views lfe_top-final
 	$(SIGNOFF) run signoff/lfe_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+.PHONY: build-folder
+build-folder:
+	mkdir -p build
