@@ -58,10 +58,10 @@ export POST_GLOBAL_PLACE_TCL = $(top_scripts)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(top_scripts)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(top_scripts)/place_finish.tcl
 
-# Repairs aim 35% under the slew limit. A 155 um wire that met 120 ps at global route read
-# 135 ps once extracted, and with a fifth of margin the scan_mode net to the far stages
-# still read 145 ps at sign-off.
-export SLEW_MARGIN = 35
+# Repairs aim 45% under the slew limit. A 155 um wire that met 120 ps at global route read
+# 135 ps once extracted. With a fifth of margin the scan_mode net to the far stages read
+# 145 ps at sign-off, and with 35% a weak buffer in a long repair chain still read 123 ps.
+export SLEW_MARGIN = 45
 
 # clock tree
 # The tree is built without repair, and the constraints are read again once it stands,
