@@ -194,3 +194,46 @@ Not covered
   order, not shift timing. The shift mode's timing is left to sign-off.
 * The four-state run covers reset from both pins at once, with idle inputs. Resets alone,
   in traffic and from random states are the main testbench's runs.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make own-checks`` and ``make check-flat`` were run again on the layouts of the whole
+sign-off runs recorded in ``runs/signoff.csv`` (partition at commit 2fd675e, top at the
+commit that records the top's figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - check
+     - result
+     - figure
+   * - scan shift, partition and top
+     - PASS
+     - 4 chains of the partition and 6 of the top (14,952 flops), 128 bits each
+   * - four-state reset, top
+     - PASS
+     - 6 control outputs known in 1,172 samples
+   * - SLVT share
+     - PASS
+     - partition 4.2% (806 of 19,364), top 0.0%
+   * - partition utilization
+     - PASS
+     - 51.9%
+   * - channels between stages
+     - PASS
+     - 10.00 and 10.03 um
+   * - clock tree, partition, SS
+     - PASS
+     - insertion 123.0 to 174.1 ps in the 120 to 180 ps window
+   * - clock tree, top, SS
+     - FAIL
+     - insertion 270.9 to 365.5 ps against the 220 to 280 ps window (listed in the
+       pending list)
+   * - flat timing, func
+     - PASS
+     - setup at SS +55.5 ps, hold at FF +13.1 ps
+   * - flat timing, shift
+     - PASS
+     - setup at SS +222.8 ps, hold at FF +13.1 ps

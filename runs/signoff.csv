@@ -12,3 +12,17 @@ lfe_stage,setup_slack_ns,0.060581
 lfe_stage,synth_cells,14665
 lfe_stage,timed_endpoints,13064
 lfe_stage,wire_length_um,120342
+lfe_top,bench_cycles_per_pixel,144
+lfe_top,cell_area_um2,2506.13
+lfe_top,core_area_um2,171258
+lfe_top,die_area_um2,173093
+lfe_top,excepted_endpoints,908
+lfe_top,exceptions,10
+lfe_top,hold_slack_ns,0.013452
+lfe_top,max_delays_ns,1
+lfe_top,period_ns,1
+lfe_top,power_mw,178.552
+lfe_top,setup_slack_ns,0.076436
+lfe_top,synth_cells,10426
+lfe_top,timed_endpoints,16048
+lfe_top,wire_length_um,254505

@@ -1,0 +1,55 @@
+RTL freeze of revision A0
+=========================
+
+The RTL of both levels is frozen at commit 64f6080 (Drop the scan bypass of the reset
+synchronizers). From this commit on, ``rtl/`` changes only through an ECO patch, and CI
+holds coverage as well as the testbench and mutants.
+
+At the freeze the bench passes all twelve runs at both levels, and the whole sign-off
+runs measured 99.0% of lines and 98.7% of branches on the partition (coverage of the top
+in the top's sign-off record). The partition's mutant score, 25 of 30 against 26, stays
+open with its reasons in the pending list.
+
+Outlines
+--------
+
+The outlines follow from 52% partition utilization and are the ones that the layouts of
+this revision use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - outline
+     - figures
+   * - ``lfe_stage``
+     - rectangle 86.454 x 141.75 um, core 85.374 x 141.75 um
+     - die 12,254.9 um2, 51.9% utilization of the core
+   * - ``lfe_top``
+     - L with corners (0, 0), (0, 517.59), (96.498, 517.59), (96.498, 152.01),
+       (334.422, 152.01), (334.422, 0) um
+     - bounding box 334.422 x 517.59 um, L area 86,113 um2
+
+Changes since the trial netlist
+-------------------------------
+
+Each change after the first RTL came from a report, a review or a failing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - credit-loop assertions in ``stage_link`` and ``stage_links``
+     - design review R3 asks for a check of the 4-cycle loop on every link
+   * - AND in place of a multiplexer in ``reset_sync``, then no scan bypass at all
+     - the reset crossing failed in functional mode on the multiplexer's consensus term,
+       and the bypass made a path from ``rst_core_n`` to ``feat_tvalid`` in shift mode
+       that missed its bound by 224 ps at SS in the top's sign-off
+   * - reset synchronizers beside the pixel, weight and feature ports
+     - ``pix_tready`` and ``feat_tvalid`` missed the 550 ps output budget by 20 and 30 ps
+       at placement, forced low from the elbow 370 um away
+   * - byte insert by constant selects in ``out_pack``
+     - the mutation run's flattened stage lost all bytes but the first of every word
