@@ -196,5 +196,33 @@ tree. The records are titled Top outline, Top placement and Top route.
      - 0
      - 2,507.6
 
+Row R3 is the top that was signed off (Top route 02): no scan bypass of the reset
+synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
+trimmed partition abstract and repairs 45% under the slew limit. Its sign-off gives
++76.4 ps of setup at SS and +13.5 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 10 8 10 10 10 10
+
+   * - run
+     - layout
+     - stage reached
+     - worst setup slack (ps)
+     - TNS (ps)
+     - worst hold slack (ps)
+     - global route overflow
+     - router violations
+     - cell area (um2)
+   * - R3
+     - R2 with the sign-off fixes of Top route 02
+     - GDS, sign-off
+     - +80.3
+     - 0
+     - +11.3
+     - 424 tracks
+     - 0
+     - 2,506.1
+
 The project's own checks are recorded in Own checks, and the first synthesis of both
 levels in First synthesis.

@@ -70,6 +70,12 @@ Results
      - 4.0%
      - 3.7%
 
+Global routing of this layout ended with 424 tracks of overflow on 423 gcell edges (M2,
+M4 and M6, at most 4 on one edge), up from 5 tracks before the M6 and M7 pitches were
+halved. The detailed router still finished with no violation and sign-off's routing check
+passed, but the next run should win back the overflow, for example by a wider M6 pitch
+over the arms away from the stages, before it is judged at global route again.
+
 The sign-off figures of the final run are in ``runs/signoff.csv`` and the README. The
 partition's ``levels`` item keeps the top OPEN while the partition's mutant score stays
 open.
