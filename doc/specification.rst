@@ -398,19 +398,24 @@ the core area:
      -
      - 12,020
 
-The cell and tap areas are estimates, to be replaced by the cell area of the trial
-synthesis with scan flops. The outline is square, rounded up to whole rows (0.27 um),
-which also gives whole sites (0.054 um). The first estimate is 407 rows, a core of
-109.89 x 109.89 um at 51.8% utilization, referred to below as P (about 110 um).
+The cell and tap areas above are the first estimate, which gave a square core of
+about 110 um. The trial synthesis replaced it: 2,099.6 um2 of cells (14,665 cells), and
+scan flops, taps and buffers added about 609 um2 at placement, so the core needs
+(2,709 + 3,571.4) / 0.52 = 12,078 um2. The height is set by the buffet column. Six banks
+stacked take 6 x 21.6 = 129.6 um, and a strip of 12.15 um above them keeps the
+north-west corner free for the up-link pins, so the core is 141.75 um tall (525 rows of
+0.27 um). The width follows from the area, 85.374 um (1,581 sites of 0.054 um), and the
+die is 0.54 um wider on each side so that no rail end becomes a supply pin at the edge.
+The partition outline is therefore 86.454 x 141.75 um, referred to below as W x H, and
+the routed partition measures 51.9% utilization (Stage route 03).
 
-Macros sit flush with the core edge so that no short row lacks taps. The weight SRAM
-lies along a vertical edge with its pin edge facing the lane array, because the lanes
-read 128 bits from it in each cycle. The six buffet SRAMs stand in two columns of three
-near the up-link edge. Each column faces a separate pin channel, and no channel is
-shared by two pin edges that face each other. The requantizer and ``out_pack`` sit near
-the down-link pins. The macros need 16.72 + 2 x (16.72 + 10) = 70.2 um of the width and
-3 x 21.6 = 64.8 um of the height, which leaves about 40 um beside the columns for the
-lanes.
+Macros sit flush with the core edge so that no short row lacks taps. The six buffet
+SRAMs stand in one column against the west edge, mirrored (MY) so that their pins face
+east into a channel of 10 um of their own. The weight SRAM stands at the north-east
+corner (R0) with its pin edge facing west to the lane array, because the lanes read 128
+bits from it in each cycle, across a channel of its own. No channel is shared by two pin
+edges. The lanes, the requantizer and ``out_pack`` fill the 50 um between the channels,
+with the requantizer and packer toward the down-link pins.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -418,10 +423,10 @@ Pin channels
 The macros' pins are on M4 along one vertical edge. A ``fakeram7_128x64`` has 138
 signal pins over its 21.6 um edge (64 write data, 64 read data, 7 address, chip enable,
 write enable and clock). Leaving the edge, each turns onto a vertical track, and 138 M5
-tracks at 0.048 um take 6.6 um. A column of three banks shares its write data, and the
-open end of its channel carries 64 + 3 x 74 = 286 wires, which take 13.7 um of M5 alone
-or 5.9 um of M3 (0.036 um pitch) and M5 together. With a pair of M5 supply straps in
-it, a channel of 10 um holds this on M3 and M5.
+tracks at 0.048 um take 6.6 um. The banks of the column share their write data, and
+the wires of the far banks pass the near ones along the channel on M3 and M5 (0.036 um
+and 0.048 um pitch). With a pair of M5 supply straps in it, the 10 um channel routed with
+no violation and a tightest global-route cell of 90% at its mouth (Stage route 03).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -442,8 +447,9 @@ it, the elbow (the lower-left square) holds the control units, and stages 2 and 
 along the bottom arm. Stages 1 and 2 face each other across the elbow.
 
 Partitions are kept m = 5 um from the die edge, including the notch edges, and are
-separated by channels of c = 10 um, within the specification's 12 um. The sizes follow
-from P:
+separated by channels of c = 10 um, within the specification's 12 um. No copy is
+turned, so both arms hold the partition upright and the sizes follow from W and H. The
+outline was first estimated as about 422 by 405 um from a square partition of 110 um.
 
 .. list-table::
    :header-rows: 1
@@ -451,22 +457,26 @@ from P:
 
    * - dimension
      - rule
-     - first estimate (um)
-   * - arm width, elbow side w
-     - P + 2m
-     - 119.9
+     - layout (um)
+   * - left arm width
+     - W + 2m
+     - 96.498
+   * - bottom arm height
+     - H + 2m, rounded to rows
+     - 152.01
    * - input band
-     - 42 um SRAM + 5 um below it + m
-     - 52
-   * - output band
-     - 16.72 um SRAM + 10 um pin channel + m + port registers
-     - 35
+     - 42 um SRAMs with their halo and m
+     - 62.08
    * - left side
-     - w + 2 (c + P) + c + 52
-     - 421.7
+     - bottom arm + c + 2 H + c + input band
+     - 517.59
    * - bottom side
-     - w + 2 (c + P) + c + 35
-     - 404.7
+     - elbow + 2 W + c + output band
+     - 334.422
+
+The die is the L with corners (0, 0), (0, 517.59), (96.498, 517.59), (96.498, 152.01),
+(334.422, 152.01) and (334.422, 0) um, 86,113 um2, in a bounding box of 334.422 x
+517.59 um.
 
 The input band holds the two input staging SRAMs side by side under the top edge and
 ``pixel_in``, with the pixel pins on its notch side. The ``fakeram_256x64`` is 42 um
@@ -495,35 +505,36 @@ copies are placed only as R0, MX, MY or R180, never turned by 90 degrees.
      - weights and configuration
    * - 0
      - MY
-     - (5, 249.8)
+     - (5.01, 313.76)
      - north-east
      - south-west
      - south-east
    * - 1
      - R0
-     - (5, 129.9)
+     - (5.04, 162.01)
      - north-west
      - south-east
      - south-west
    * - 2
      - R0
-     - (129.9, 5)
+     - (106.51, 5)
      - north-west
      - south-east
      - south-west
    * - 3
      - MX
-     - (249.8, 5)
+     - (202.99, 5)
      - south-west
      - north-east
      - north-west
 
 The up link of stage 0 faces the input band next to the pixel pins. The links between
 stages cross one channel at aligned corners, except the link from stage 1 to stage 2,
-which runs about 30 um between the facing corners past the inner corner of the L. The
+which runs past the inner corner of the L (the links measure 10 to 44 um, Top
+placement). The
 down link of stage 3 faces the output band. The weight and configuration pins of stages
-1 and 2 face the elbow, and those of stages 0 and 3 lie about 135 um from it along the
-notch edges, so their buses are the longest in the top.
+1 and 2 face the elbow, and those of stages 0 and 3 lie far from it along the arms, so
+their buses are the longest in the top and are pipelined.
 
 The partitions route up to M5 and the top up to M7. The top routes over the partitions
 on M6 and M7.
