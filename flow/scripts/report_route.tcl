@@ -31,7 +31,7 @@ report_checks -path_delay max -corner slow -from $srams -group_path_count 3 -for
 report_checks -path_delay max -corner slow -to $srams -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -corner fast -to $srams -group_path_count 3 -format end -digits 1
 
-# clock tree, by the helper that the constraints count port budgets with
+# clock tree, by at_mean_arrival, which the constraints count port budgets with
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 foreach corner {slow fast} {
