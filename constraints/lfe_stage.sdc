@@ -69,14 +69,14 @@ set_input_delay {*}$core -max $stage_budget [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 
 # up link
-set up_in [get_ports {up_data[*] up_valid up_last}]
+set up_in [get_ports {up_data[*] up_valid}]
 set_input_delay {*}$core -max $stage_budget $up_in
 set_input_delay {*}$core -min 0 $up_in
 set_output_delay {*}$core -max $stage_budget [get_ports {up_credit[*]}]
 set_output_delay {*}$core -min 0 [get_ports {up_credit[*]}]
 
 # down link
-set dn_out [get_ports {dn_data[*] dn_valid dn_last}]
+set dn_out [get_ports {dn_data[*] dn_valid}]
 set_output_delay {*}$core -max $stage_budget $dn_out
 set_output_delay {*}$core -min 0 $dn_out
 set_input_delay {*}$core -max $stage_budget [get_ports {dn_credit[*]}]

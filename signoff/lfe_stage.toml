@@ -44,8 +44,8 @@ load_ff = 10
 
 [[allow]]
 what = "unread_input"
-names = ["up_last", "scan_mode", "cfg_cin[4]", "cfg_cout[4]"]
-reason = "the stage frames its input by counting words and has no test-mode logic, and CIN and COUT (1 to 16) are kept as CIN - 1 and COUT - 1 in four bits"
+names = ["scan_mode", "cfg_cin[4]", "cfg_cout[4]"]
+reason = "the stage has no test-mode logic, and CIN and COUT (1 to 16) are kept as CIN - 1 and COUT - 1 in four bits"
 
 # the specification's macro powers, added to what the SRAM views give, for the IR drop
 [power]

@@ -45,12 +45,12 @@ proc place_along {names edge_y x_start step {mirror_width 0}} {
 }
 
 # up link
-set up_names [concat [bus_bits up_data*] [bus_bits up_valid] [bus_bits up_last] [bus_bits up_credit*]]
+set up_names [concat [bus_bits up_data*] [bus_bits up_valid] [bus_bits up_credit*]]
 set up_x [place_along $up_names $die_height 0.6 0.192 $die_width]
 
 # down link, south edge, mirrored about the vertical centre line so that a copy placed MY
 # lines its down link up with the up link of the copy below it
-set down_names [concat [bus_bits dn_data*] [bus_bits dn_valid] [bus_bits dn_last] [bus_bits dn_credit*]]
+set down_names [concat [bus_bits dn_data*] [bus_bits dn_valid] [bus_bits dn_credit*]]
 foreach name $down_names x $up_x {
   place_pin -pin_name $name -layer M5 -location [list [on_m5_track [expr {$die_width - $x}]] 0] -force_to_die_boundary
 }

@@ -6,14 +6,10 @@ module lfe_stage #(
 
   input  logic [63:0]  up_data,
   input  logic         up_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         up_last,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]   up_credit,
 
   output logic [63:0]  dn_data,
   output logic         dn_valid,
-  output logic         dn_last,
   input  logic [9:0]   dn_credit,
 
   input  logic         wt_we,
@@ -136,7 +132,6 @@ module lfe_stage #(
   logic        fill_valid;
   logic        word_valid;
   logic [63:0] word_data;
-  logic        word_last;
   logic        word_pop;
 
   stage_link u_link (
@@ -151,11 +146,9 @@ module lfe_stage #(
     .dn_credit    (dn_credit),
     .word_valid   (word_valid),
     .word_data    (word_data),
-    .word_last    (word_last),
     .word_pop     (word_pop),
     .dn_data      (dn_data),
     .dn_valid     (dn_valid),
-    .dn_last      (dn_last),
     .credit_count (credit_count)
   );
 
@@ -216,7 +209,6 @@ module lfe_stage #(
   logic       term_last;
   logic [7:0] term_act;
   logic [7:0] weight_addr;
-  logic       pixel_row_end;
   logic       pixel_strip_end;
   logic       release_result;
 
@@ -248,7 +240,6 @@ module lfe_stage #(
     .term_last       (term_last),
     .term_act        (term_act),
     .weight_addr     (weight_addr),
-    .pixel_row_end   (pixel_row_end),
     .pixel_strip_end (pixel_strip_end),
     .result_release  (release_result),
     .done            (sequence_done)
@@ -305,7 +296,6 @@ module lfe_stage #(
   logic [2:0] channel_byte;
   logic       channel_word_first;
   logic       channel_word_last;
-  logic       channel_row_last;
   logic       channel_strip_last;
 
   clock_gate u_requant_gate (
@@ -328,7 +318,6 @@ module lfe_stage #(
     .zero           (zero),
     .load           (acc_done),
     .acc            (acc),
-    .row_end        (pixel_row_end),
     .strip_end      (pixel_strip_end),
     .release_result (release_result),
     .slot_free      (slot_free),
@@ -338,7 +327,6 @@ module lfe_stage #(
     .out_byte       (channel_byte),
     .out_word_first (channel_word_first),
     .out_word_last  (channel_word_last),
-    .out_row_last   (channel_row_last),
     .out_strip_last (channel_strip_last)
   );
 
@@ -351,13 +339,11 @@ module lfe_stage #(
     .in_byte       (channel_byte),
     .in_word_first (channel_word_first),
     .in_word_last  (channel_word_last),
-    .in_row_last   (channel_row_last),
     .in_strip_last (channel_strip_last),
     .word_start    (word_start),
     .slot_free     (slot_free),
     .word_valid    (word_valid),
     .word_data     (word_data),
-    .word_last     (word_last),
     .word_pop      (word_pop),
     .strip_sent    (strip_sent)
   );

@@ -8,7 +8,6 @@ module out_pack (
   input  logic [2:0]  in_byte,
   input  logic        in_word_first,
   input  logic        in_word_last,
-  input  logic        in_row_last,
   input  logic        in_strip_last,
 
   input  logic        word_start,
@@ -16,7 +15,6 @@ module out_pack (
 
   output logic        word_valid,
   output logic [63:0] word_data,
-  output logic        word_last,
   input  logic        word_pop,
 
   output logic        strip_sent
@@ -44,7 +42,6 @@ module out_pack (
   // two complete words, entry 0 is sent first
   logic [1:0]  queue_count;
   logic [63:0] queue_data [2];
-  logic        queue_row_last [2];
   logic        queue_strip_last [2];
   logic        push;
 
@@ -53,18 +50,15 @@ module out_pack (
   always_ff @(posedge clk) begin
     if (word_pop) begin
       queue_data[0] <= queue_data[1];
-      queue_row_last[0] <= queue_row_last[1];
       queue_strip_last[0] <= queue_strip_last[1];
     end
     if (push) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && word_pop)) begin
         queue_data[0] <= assembled;
-        queue_row_last[0] <= in_row_last;
         queue_strip_last[0] <= in_strip_last;
       end
       else begin
         queue_data[1] <= assembled;
-        queue_row_last[1] <= in_row_last;
         queue_strip_last[1] <= in_strip_last;
       end
     end
@@ -72,7 +66,6 @@ module out_pack (
 
   assign word_valid = queue_count != 2'd0;
   assign word_data = queue_data[0];
-  assign word_last = queue_row_last[0];
 
   // a word is reserved when its first channel is issued, so the requantizer never overruns the queue
   logic [1:0] reserved;

@@ -12,7 +12,6 @@ module requant #(
 
   input  logic                load,
   input  logic [32*LANES-1:0] acc,
-  input  logic                row_end,
   input  logic                strip_end,
   output logic                release_result,
 
@@ -24,7 +23,6 @@ module requant #(
   output logic [2:0]          out_byte,
   output logic                out_word_first,
   output logic                out_word_last,
-  output logic                out_row_last,
   output logic                out_strip_last
 );
 
@@ -32,7 +30,6 @@ module requant #(
     logic [2:0] byte_index;
     logic       word_first;
     logic       word_last;
-    logic       row_last;
     logic       strip_last;
   } channel_info_t;
 
@@ -49,7 +46,6 @@ module requant #(
   // channel issue
   logic       active;
   logic [3:0] channel;
-  logic       pixel_row_end;
   logic       pixel_strip_end;
   logic       issue;
   logic       channel_final;
@@ -63,13 +59,11 @@ module requant #(
     if (!rst_n) begin
       active <= 1'b0;
       channel <= '0;
-      pixel_row_end <= 1'b0;
       pixel_strip_end <= 1'b0;
     end
     else if (load) begin
       active <= 1'b1;
       channel <= '0;
-      pixel_row_end <= row_end;
       pixel_strip_end <= strip_end;
     end
     else if (issue) begin
@@ -101,7 +95,6 @@ module requant #(
     info[0].byte_index <= channel[2:0];
     info[0].word_first <= channel[2:0] == 3'd0;
     info[0].word_last <= (channel[2:0] == 3'd7) | channel_final;
-    info[0].row_last <= channel_final & pixel_row_end;
     info[0].strip_last <= channel_final & pixel_strip_end;
     for (int stage = 1; stage < 5; stage++)
       info[stage] <= info[stage - 1];
@@ -167,7 +160,6 @@ module requant #(
   assign out_byte = info[4].byte_index;
   assign out_word_first = info[4].word_first;
   assign out_word_last = info[4].word_last;
-  assign out_row_last = info[4].row_last;
   assign out_strip_last = info[4].strip_last;
 
 endmodule

@@ -12,11 +12,9 @@ module stage_link (
   input  logic [9:0]  dn_credit,
   input  logic        word_valid,
   input  logic [63:0] word_data,
-  input  logic        word_last,
   output logic        word_pop,
   output logic [63:0] dn_data,
   output logic        dn_valid,
-  output logic        dn_last,
   output logic [9:0]  credit_count
 );
 
@@ -42,7 +40,6 @@ module stage_link (
       credit_in <= '0;
       credit_count <= '0;
       dn_valid <= 1'b0;
-      dn_last <= 1'b0;
     end
     else begin
       credit_in <= dn_credit;
@@ -51,7 +48,6 @@ module stage_link (
       else
         credit_count <= credit_count - {9'd0, word_pop} + credit_in;
       dn_valid <= word_pop;
-      dn_last <= word_pop & word_last;
     end
   end
 

@@ -30,7 +30,6 @@ module window_seq (
   output logic        term_last,
   output logic [7:0]  term_act,
   output logic [7:0]  weight_addr,
-  output logic        pixel_row_end,
   output logic        pixel_strip_end,
   input  logic        result_release,
 
@@ -48,7 +47,6 @@ module window_seq (
     logic part;
     logic first;
     logic last;
-    logic row_end;
     logic strip_end;
   } word_info_t;
 
@@ -77,7 +75,6 @@ module window_seq (
   assign issue_info.part = part;
   assign issue_info.first = read_offset == 10'd0;
   assign issue_info.last = pixel_end;
-  assign issue_info.row_end = row_end;
   assign issue_info.strip_end = strip_end;
 
   // holding registers, entry 0 is broadcast
@@ -216,7 +213,6 @@ module window_seq (
       term_first <= 1'b0;
       term_last <= 1'b0;
       result_pending <= 1'b0;
-      pixel_row_end <= 1'b0;
       pixel_strip_end <= 1'b0;
       weight_addr <= '0;
     end
@@ -230,7 +226,6 @@ module window_seq (
       end
       if (emit & term_last_next) begin
         result_pending <= 1'b1;
-        pixel_row_end <= hold_info[0].row_end;
         pixel_strip_end <= hold_info[0].strip_end;
       end
       else if (result_release) begin

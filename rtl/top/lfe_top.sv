@@ -263,11 +263,9 @@ module lfe_top (
   logic [3:0]        stage_rst_n;
   logic [3:0][63:0]  dn_data;
   logic [3:0]        dn_valid;
-  logic [2:0]        dn_last;
   logic [3:0][9:0]   dn_credit;
   logic [3:0][63:0]  up_data;
   logic [3:0]        up_valid;
-  logic [3:0]        up_last;
   logic [3:0][9:0]   up_credit;
   logic [3:0]        wt_we;
   logic [3:0][7:0]   wt_addr;
@@ -295,11 +293,9 @@ module lfe_top (
     .pixel_credit      (pixel_credit),
     .dn_data           (dn_data),
     .dn_valid          (dn_valid),
-    .dn_last           (dn_last),
     .dn_credit         (dn_credit),
     .up_data           (up_data),
     .up_valid          (up_valid),
-    .up_last           (up_last),
     .up_credit         (up_credit),
     .output_data       (output_data),
     .output_valid      (output_valid),
@@ -341,23 +337,18 @@ module lfe_top (
   );
 
   // stages
-  // Chains 0 to 3 pass through the four stages in order. Stage 3's row end and the
-  // stages' busy flags are not needed at the top.
+  // Chains 0 to 3 pass through the four stages in order. The stages' busy flags drive
+  // no logic at the top; they serve the start assertion below.
   logic [3:0][3:0] stage_scan_out;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic            last_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   lfe_stage u_stage0 (
     .clk_core     (clk_core),
     .rst_core_n   (stage_rst_n[0]),
     .up_data      (up_data[0]),
     .up_valid     (up_valid[0]),
-    .up_last      (up_last[0]),
     .up_credit    (up_credit[0]),
     .dn_data      (dn_data[0]),
     .dn_valid     (dn_valid[0]),
-    .dn_last      (dn_last[0]),
     .dn_credit    (dn_credit[0]),
     .wt_we        (wt_we[0]),
     .wt_addr      (wt_addr[0]),
@@ -389,11 +380,9 @@ module lfe_top (
     .rst_core_n   (stage_rst_n[1]),
     .up_data      (up_data[1]),
     .up_valid     (up_valid[1]),
-    .up_last      (up_last[1]),
     .up_credit    (up_credit[1]),
     .dn_data      (dn_data[1]),
     .dn_valid     (dn_valid[1]),
-    .dn_last      (dn_last[1]),
     .dn_credit    (dn_credit[1]),
     .wt_we        (wt_we[1]),
     .wt_addr      (wt_addr[1]),
@@ -425,11 +414,9 @@ module lfe_top (
     .rst_core_n   (stage_rst_n[2]),
     .up_data      (up_data[2]),
     .up_valid     (up_valid[2]),
-    .up_last      (up_last[2]),
     .up_credit    (up_credit[2]),
     .dn_data      (dn_data[2]),
     .dn_valid     (dn_valid[2]),
-    .dn_last      (dn_last[2]),
     .dn_credit    (dn_credit[2]),
     .wt_we        (wt_we[2]),
     .wt_addr      (wt_addr[2]),
@@ -461,11 +448,9 @@ module lfe_top (
     .rst_core_n   (stage_rst_n[3]),
     .up_data      (up_data[3]),
     .up_valid     (up_valid[3]),
-    .up_last      (up_last[3]),
     .up_credit    (up_credit[3]),
     .dn_data      (dn_data[3]),
     .dn_valid     (dn_valid[3]),
-    .dn_last      (last_unused),
     .dn_credit    (dn_credit[3]),
     .wt_we        (wt_we[3]),
     .wt_addr      (wt_addr[3]),
@@ -494,5 +479,12 @@ module lfe_top (
 
   // the top's own chains are stitched after placement
   assign scan_out = {2'b00, stage_scan_out[3]};
+
+  // A strip starts only when every stage reports done (review R16), so a start never
+  // reaches a stage that is still busy, and it lasts one cycle.
+  for (genvar s = 0; s < 4; s++) begin : g_start_check
+    start_meets_idle_stage: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+      ctl_start[s] |-> !sts_busy[s] && !$past(ctl_start[s]));
+  end
 
 endmodule

@@ -9,11 +9,9 @@ module stage_links (
 
   input  logic [3:0][63:0]  dn_data,
   input  logic [3:0]        dn_valid,
-  input  logic [2:0]        dn_last,
   output logic [3:0][9:0]   dn_credit,
   output logic [3:0][63:0]  up_data,
   output logic [3:0]        up_valid,
-  output logic [3:0]        up_last,
   input  logic [3:0][9:0]   up_credit,
 
   output logic [63:0]       output_data,
@@ -64,27 +62,20 @@ module stage_links (
   end
 
   // data links
-  // Stage 3's row end is not carried, because the output framing counts words.
   always_ff @(posedge clk) begin
     up_data <= {dn_data[2:0], pixel_data};
     output_data <= dn_data[3];
   end
 
-  logic [2:0] link_last;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_valid <= '0;
-      link_last <= '0;
       output_valid <= 1'b0;
     end else begin
       up_valid <= {dn_valid[2:0], pixel_valid};
-      link_last <= dn_last;
       output_valid <= dn_valid[3];
     end
   end
-
-  assign up_last = {link_last, 1'b0};
 
   // credit links
   // the output staging returns at most one word a cycle
