@@ -228,9 +228,13 @@ argument.
        stage 3's ``dn_last``. The row-end logic behind ``dn_last`` therefore shows at no
        port of the top, and mutants on it survive every test.
      - minor
-     - None at A0, because the plan fixes the partition ports and the count gives the
-       same ``feat_tlast``. The logic is left as is and the survivors are listed.
-     - mutant survivors 15 and 16 of the partition (Verification, section Mutants)
+     - The flags are taken out of the partition's ports and of the links at both levels,
+       after RTL freeze. Both the stages and the output framing count words, so a flag
+       that no stage reads would add a register chain and two partition pins for no
+       function. A checked flag was the other choice, but inside one chip it could only
+       report a fault of the links themselves, which the credit assertions already cover.
+     - ``rtl_freeze`` record in runs; partition port table (Interface, section Stage
+       partition ports)
 
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.

@@ -446,18 +446,15 @@ output comes from a register. The clock and the scan ports are not registered.
    * - ``rst_core_n``
      - in
      - synchronous reset, active low, registered and pipelined inside
-   * - ``up_data[63:0]``, ``up_valid``, ``up_last``
+   * - ``up_data[63:0]``, ``up_valid``
      - in
-     - up link words from the producer; ``up_last`` is not used
+     - up link words from the producer
    * - ``up_credit[9:0]``
      - out
      - words released by a shrink, valid for one cycle, 0 otherwise
    * - ``dn_data[63:0]``, ``dn_valid``
      - out
      - down link words to the consumer
-   * - ``dn_last``
-     - out
-     - 1 on the last word of each output row
    * - ``dn_credit[9:0]``
      - in
      - words released by the consumer
@@ -504,6 +501,10 @@ output comes from a register. The clock and the scan ports are not registered.
    * - ``scan_out[3:0]``
      - out
      - scan chain outputs, tied low in the RTL
+
+The links carry no row-end flag. A stage frames its input by counting words, from the
+width and channel count of its layer, exactly as the input staging memory does for the
+pixel stream.
 
 The credit loop from a consumer's shrink to the producer's fill decision is exactly 4
 cycles: the consumer's shrink register drives ``up_credit``, the top's link register

@@ -53,3 +53,24 @@ Each change after the first RTL came from a report, a review or a failing check.
        at placement, forced low from the elbow 370 um away
    * - byte insert by constant selects in ``out_pack``
      - the mutation run's flattened stage lost all bytes but the first of every word
+
+Changes after the freeze
+------------------------
+
+Each change after the freeze is listed with the finding that caused it. Every level is
+rebuilt from the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - ``up_last`` and ``dn_last`` removed from the partition's ports and from the links
+       of both levels, with the row-end flags of ``window_seq``, ``requant``,
+       ``out_pack`` and ``stage_link``
+     - design review R19: no stage read ``up_last``, and the chain behind ``dn_last``
+       reached no port of the top, so its cells served no function
+   * - assertion ``start_meets_idle_stage`` in ``lfe_top``
+     - design review R16 named only the multi-strip runs; no check stated that a start
+       never reaches a busy stage
