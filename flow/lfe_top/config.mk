@@ -20,9 +20,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(STAGE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # libraries
-# The first threshold gives the flops and the clock buffers, as in synthesis. The SRAM
-# has one view, which serves both corners.
-export ASAP7_USE_VT = RVT LVT
+# The first threshold gives the flops, as in synthesis. SLVT serves the clock tree, whose
+# buffers are named in the tree builder's options: with LVT buffers the registers were
+# clocked at 296 to 322 ps at SS, with SLVT at 265 to 291 ps. The SRAM has one view,
+# which serves both corners.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_LIB)

@@ -42,10 +42,11 @@ height_of $clock_net
 
 # staging SRAM clocks
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the nearest net
-# two levels above the registers, so that it is clocked with the registers around it.
+# three levels above the registers, so that it is clocked with the registers around it.
 # Hung on a tree net directly, the SRAM's pin and its wire of up to 85 um slowed that
-# net to a 360 ps slew and made its registers the latest of the tree.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# net to a 360 ps slew and made its registers the latest of the tree. Fed two levels
+# above the registers, the SRAMs came 25 ps after them.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set index 0
 foreach pin $::sram_clock_pins {
     lassign $pin inst_name pin_name
@@ -54,7 +55,7 @@ foreach pin $::sram_clock_pins {
     set best NULL
     set best_distance 0
     dict for {net height} $::clock_heights {
-        if {$height != 2 || $net eq $clock_net} {
+        if {$height != 3 || $net eq $clock_net} {
             continue
         }
         set driver [driver_of $net]
@@ -69,7 +70,7 @@ foreach pin $::sram_clock_pins {
         }
     }
     if {$best eq "NULL"} {
-        error "no clock net two levels above the registers for $inst_name"
+        error "no clock net three levels above the registers for $inst_name"
     }
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
     set leaf [odb::dbNet_create $block "sram_clock_$index"]

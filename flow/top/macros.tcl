@@ -44,3 +44,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# strip above the horizontal arm
+# The 5 um strip between stages 2 and 3 and the notch carries stage 2's link pins and
+# stage 3's weight and configuration pins. Filled with the logic behind them, it left
+# global routing 12 tracks short on M2, M4 and M6. A soft placement blockage keeps the
+# logic out of the strip in global placement, so that it stands in the elbow and the
+# channel. The strip's taps stay, and legalization and repair may still use it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_bottom [expr {$edge + $stage_height}]
+set strip [odb::dbBlockage_create $block [expr {round($arm_width * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($output_band_left * $dbu)}] [expr {round($arm_height * $dbu)}]]
+$strip setSoft
