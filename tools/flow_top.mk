@@ -91,7 +91,7 @@ lfe_top-check-bad:
 # clock tree, routing and the finished layout
 # The tree is bounded to 30 ps of skew, because the builder otherwise spends skew on
 # timing, and the clock pins are kept under 70 ps at SS on an LVT buffer tree.
-lfe_top_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}'
+lfe_top_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
 
 lfe_top_4_1_cts = $(ROOT)/flow/top/cts_prepare.tcl $(ROOT)/flow/top/cts_finish.tcl
 lfe_top_late_restarts = 4_1_cts
