@@ -642,19 +642,29 @@ delay. Scan ports are timed in ``shift`` only.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The outputs are also held to their budget counted from the ``clk_core`` port, so that
-integration has only the inputs to align. A feature output then has 420 ps for the
-insertion delay to its register, the clock to output (about 90 ps at SS with derates)
-and the output buffer and wire (about 60 ps), which leaves 270 ps of insertion. The
-tree is aimed at 250 ps to all ``clk_core`` sinks of both levels.
+Every port budget is counted from the mean clock arrival at the registers of its port,
+in the constraints of both levels as in sign-off. Integration clocks its partner
+registers at the insertion delay stated in the integration notes, so the insertion takes
+nothing from a budget. An earlier version of this section counted the outputs from the
+``clk_core`` port and derived 270 ps of insertion from the 420 ps left of a feature
+output's budget. The constraints never counted them so, and the measured output path
+alone (clock to output, slew buffer, inverter and port buffer) takes 230 ps at SS, which
+that count would not have met with any tree.
 
-The partition is hardened before the top. Its insertion is fixed first and the top's
-tree is built around it. If the top balanced only to the partitions' clock pins,
-the partition registers would lag the top's link registers by the partition's
-insertion (about 75 ps at FF). Each of the 4 x 292 partition inputs would then need
-about 70 ps of hold delay in the top, about seven BUFx2 cells or 600 um2, which is 40%
-of the top's estimated cell area against the 8% limit for hold buffers. The targets
-below keep both sides of each boundary within one window.
+What the insertion must do is keep both sides of every boundary together. The partition
+is hardened first, and its registers come 131 to 157 ps after its clock pin at SS (the
+clock tree path of its timing view). The top's tree reaches the four partition pins
+first and its own registers later, by about that much, so that the registers on both
+sides of each link are clocked together. If the top balanced only to the partitions'
+clock pins, the partition registers would lag the top's link registers by the
+partition's insertion (about 75 ps at FF). Each of the 4 x 292 partition inputs would
+then need about 70 ps of hold delay in the top, about seven BUFx2 cells or 600 um2,
+which is 40% of the top's estimated cell area against the 8% limit for hold buffers.
+
+The farthest partition pins lie about 260 um of route from the ``clk_core`` port, at
+the ends of the arms, and the tree reaches them at about 125 ps at SS. Every
+``clk_core`` register of both levels is therefore aimed at 125 + 150 = 275 ps. The
+window allows 30 ps of the tree's own spread and 5% on-chip variation on each side.
 
 .. list-table::
    :header-rows: 1
@@ -670,15 +680,15 @@ below keep both sides of each boundary within one window.
      - +/-30 ps
    * - partition ``clk_core`` pins of the four copies
      - top ``clk_core`` port
-     - 100 ps
-     - +/-10 ps
-   * - top link registers, control registers and SRAM clock pins
+     - 125 ps
+     - +/-15 ps
+   * - every ``clk_core`` register and SRAM clock pin of both levels
      - top ``clk_core`` port
-     - 250 ps
-     - +/-30 ps
+     - 275 ps
+     - 230 to 320 ps, early to late with derates
    * - top port registers of ``pix_``, ``wgt_`` and ``feat_``
      - top ``clk_core`` port
-     - 250 ps
+     - 275 ps
      - +/-30 ps of their mean
    * - ``clk_reg`` registers
      - top ``clk_reg`` port
@@ -686,9 +696,8 @@ below keep both sides of each boundary within one window.
      - +/-30 ps at the port registers
 
 The ``clk_reg`` tree has no insertion target, because its port budgets leave more than
-5 ns. At the fast corner the same tree gives about half of each figure (the kit's BUFx2
-delay falls from 22 ps at SS to 11 ps at FF), and the windows scale with it. These
-figures are estimates until the first clock tree run of each level replaces them.
+5 ns. At the fast corner the same tree gives about two thirds of each figure. The
+measured figures are in the run records and the integration notes.
 
 Partition pin delays
 ~~~~~~~~~~~~~~~~~~~~

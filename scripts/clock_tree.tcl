@@ -39,7 +39,7 @@ if {[info exists ::env(DAMAGE)]} {
 # windows of the tree targets at SS, in ps, measured from the level's own clock port
 set windows {
   lfe_stage {clk_core {120 180}}
-  lfe_top {clk_core {220 280}}
+  lfe_top {clk_core {230 320}}
 }
 
 # Partition registers count at the top through the Liberty view's internal latency, so

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 30000
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,7 @@ uncertainty_ns = [0.005, 0.030]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 12255

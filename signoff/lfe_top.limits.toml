@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 21000
 
 [limits]
 ir_drop_pct = 2.0
@@ -65,3 +65,7 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 144
+
+[[goal]]
+figure = "die_area_um2"
+max = 173094
