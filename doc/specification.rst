@@ -791,27 +791,38 @@ and 1,510 um2 at the top), and the counts rest on the SRAMs' typical-only views.
 Area and cells
 ~~~~~~~~~~~~~~
 
+The requirements estimate 24,000 cells per partition, 14,000 at the top and about
+110,000 placed in all. With LANES at 16, its largest legal value, synthesis gives about
+15,000 and 10,000, so the planned size of each level is set at RTL freeze to twice its
+first synthesis: 30,000 cells for ``lfe_stage`` and 21,000 for ``lfe_top``. Nothing is
+padded to reach an estimate, and nothing is cut to meet the plan. The placed counts
+include taps, clock tree, repair and hold cells, and are given by the run records.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 16 16 12 16 18
 
    * - level
-     - cell estimate
+     - requirements' estimate
+     - planned size
      - macros
      - utilization
      - SLVT
    * - ``lfe_stage``
      - 24,000
+     - 30,000
      - 7
      - 52%
      - at most 28%
    * - ``lfe_top``
      - 14,000
+     - 21,000
      - 4
      - about 12%
      - at most 28%
    * - placed in all
-     - 110,000
+     - about 110,000
+     - 141,000
      - 32
      -
      -
