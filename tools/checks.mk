@@ -49,7 +49,7 @@ endef
 own-checks: check-scan-lfe_stage check-scan-lfe_top check-xprop check-slvt-lfe_stage check-slvt-lfe_top \
             check-utilization check-channels check-clock-lfe_stage check-clock-lfe_top check-flat
 own-checks-bad: check-scan-bad check-xprop-bad check-slvt-bad check-utilization-bad check-channels-bad \
-                check-clock-bad check-flat-bad
+                check-clock-bad check-flat-bad check-start-bad
 
 # scan shift through every chain
 # The kit's cell models are RVT only. The copy of the netlist maps every threshold to them,
@@ -110,6 +110,26 @@ check-xprop-bad:
 
 check-xprop-bad-run:
 	$(call check_xprop,$(check_out)/xprop_bad,$(check_root)/rtl/top/feature_out.sv,$(check_root)/tests/cases/xprop_feature_valid.sed)
+
+# start assertion
+# With strips started before the stages are done, the assertion that a start meets only
+# idle stages must stop the workload run.
+check_start_out = $(check_out)/start_bad
+.PHONY: check-start-bad check-start-bad-run
+check-start-bad:
+	$(call check_expect_fail,start_without_wait,$(MAKE) --no-print-directory -f $(check_root)/tools/checks.mk check-start-bad-run,start assertion)
+
+check-start-bad-run:
+	@mkdir -p $(check_start_out)
+	@sed -f $(check_root)/tests/cases/start_without_wait.sed $(check_root)/rtl/top/window_ctrl.sv > $(check_start_out)/window_ctrl.sv
+	@! cmp -s $(check_root)/rtl/top/window_ctrl.sv $(check_start_out)/window_ctrl.sv
+	@cd $(check_start_out) && $(check_run) poppy sim --threads $(CHECK_THREADS) --top lfe_tb --timescale 1ns/1ps \
+	  $(patsubst $(check_root)/rtl/top/window_ctrl.sv,$(check_start_out)/window_ctrl.sv,$(check_rtl_files)) \
+	  $(check_rtl_models) $(check_root)/tb/lfe_ref_pkg.sv $(check_root)/tb/lfe_tb.sv +test=workload +period_ns=1 \
+	  > sim.log 2>&1; \
+	if grep -q 'start_meets_idle_stage' sim.log; then echo "FAIL start assertion: $$(grep -c 'start_meets_idle_stage' sim.log) firings"; exit 1; \
+	elif grep -q 'BENCH PASS' sim.log; then echo "PASS start assertion: the run passed"; \
+	else echo "FAIL run: no verdict, see $(check_start_out)/sim.log"; exit 1; fi
 
 # SLVT share
 check_slvt_macros_lfe_stage = fakeram7_128x64,fakeram_256x128
