@@ -45,7 +45,11 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view for integration is written without the driving cell, which would add the
+# clock port's driver to every arc.
+if {![info exists ::env(LFE_VIEWS)] || !$::env(LFE_VIEWS)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # clk_core ports
