@@ -69,10 +69,13 @@ $(1)-image:
 endef
 
 # $(1) level, $(2) stage. The flow keeps a database after each stage and does not track the
-# hooks, so a changed script removes the database of the first stage that reads it.
+# hooks, so a changed script removes the database of the first stage that reads it. A new
+# configuration also removes the flow's generated objects, such as the layout tool's
+# technology file, whose list of cell abstracts follows the thresholds in use.
 define pnr_restart
 $$($(1)_pnr)/stamps/$(2): $$($(1)_$(2))
 	rm -f $$($(1)_results)/$(2).odb
+	$(if $(filter 1_synth,$(2)),rm -rf $$($(1)_pnr)/objects)
 	mkdir -p $$(@D)
 	touch $$@
 
