@@ -608,8 +608,10 @@ Port budgets
 
 The sign-off check counts the external delays from the mean clock arrival at the top's
 port registers, which assumes that chip integration aligns the ISP's and NPU's clocks
-with that arrival. What remains of the period is the budget for the path inside the
-top.
+with that arrival. The constraints take as reference the register whose arrival lies
+nearest the mean of all the clock's registers, which the balanced tree puts within a few
+ps of the port registers' mean. What remains of the period is the budget for the path
+inside the top.
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +644,8 @@ delay. Scan ports are timed in ``shift`` only.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-Every port budget is counted from the mean clock arrival at the registers of its port,
-in the constraints of both levels as in sign-off. Integration clocks its partner
+Every port budget is counted from the mean clock arrival of the registers (section Port
+budgets), in the constraints of both levels as in sign-off. Integration clocks its partner
 registers at the insertion delay stated in the integration notes, so the insertion takes
 nothing from a budget. An earlier version of this section counted the outputs from the
 ``clk_core`` port and derived 270 ps of insertion from the 420 ps left of a feature

@@ -68,3 +68,7 @@ reason = "the register file is held while the start request is up and is copied 
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 reason = "asynchronous reset pins, each asserted at once and released through its own reset_sync, which scan mode does not bypass"
+
+# the specification's macro power, added to what the SRAM view gives, for the IR drop
+[power]
+macro_mw.fakeram_256x64 = 2.5
