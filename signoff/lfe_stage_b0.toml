@@ -1,0 +1,59 @@
+include = "signoff/lfe_stage.limits.toml"
+design = "designs/lfe_stage.json"
+
+# B0 is an ECO on the routed A0 partition. Its netlist keeps A0's synthesis.
+[files]
+synth = "build/lfe_stage/synth/synth.v"
+def = "build/lfe_stage_b0/pnr/results/asap7/lfe_stage/base/6_final.def"
+gds = "build/lfe_stage_b0/pnr/results/asap7/lfe_stage/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfe_stage_b0.sdc"]
+vars = { LFE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfe_stage_b0.sdc"]
+vars = { LFE_MODE = "shift" }
+
+[frozen]
+start = "build/lfe_stage_b0/start/6_final.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
+reason = "B0 adds, resizes and moves cells and reroutes nets on the routed A0 partition, and leaves its clock tree, pins, outline and registers as they are"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the bench runs the stage inside the top, whose staging memories need their model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "cfg_cin[4]", "cfg_cout[4]"]
+reason = "the stage has no test-mode logic, and CIN and COUT (1 to 16) are kept as CIN - 1 and COUT - 1 in four bits"
+
+# the specification's macro powers, added to what the SRAM views give, for the IR drop
+[power]
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram_256x128 = 3.5
