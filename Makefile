@@ -10,6 +10,7 @@ include tools/flow_top.mk
 include tools/equiv.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 include tools/handoff.mk
 
 SIGNOFF ?= signoff
