@@ -22,11 +22,18 @@ define handoff_views
 	ls -l $(handoff_root)/$(1)_$(2)
 endef
 
-.PHONY: handoff handoff-lfe_stage-a0 handoff-lfe_top-a0
-handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0
+.PHONY: handoff handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0
+handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0
 
 handoff-lfe_stage-a0: lfe_stage-views
 	$(call handoff_views,lfe_stage,a0,$(lfe_stage_flow),$(lfe_stage_results)/6_final.odb,$(lfe_stage_results)/6_final.gds,$(ROOT)/constraints/lfe_stage.sdc,)
 
 handoff-lfe_top-a0: lfe_top-final
 	$(call handoff_views,lfe_top,a0,$(lfe_top_flow),$(lfe_top_results)/6_final.odb,$(lfe_top_results)/6_final.gds,$(ROOT)/constraints/lfe_top.sdc,$(lfe_stage_views)/lfe_stage_typical.lib)
+
+# B0 views come from the ECO databases and B0's constraints; the top's from the partition's B0 views
+handoff-lfe_stage-b0: lfe_stage-b0
+	$(call handoff_views,lfe_stage,b0,$(lfe_stage_b0_flow),$(lfe_stage_b0_results)/6_final.odb,$(lfe_stage_b0_results)/6_final.gds,$(ROOT)/constraints/lfe_stage_b0.sdc,)
+
+handoff-lfe_top-b0: lfe_top-b0
+	$(call handoff_views,lfe_top,b0,$(lfe_top_b0_flow),$(lfe_top_b0_results)/6_final.odb,$(lfe_top_b0_results)/6_final.gds,$(ROOT)/constraints/lfe_top_b0.sdc,$(lfe_stage_b0_views)/lfe_stage_typical.lib)
