@@ -33,36 +33,25 @@
     "sync": true
   },
   "bench": {
-    "top": "lfe_tb",
+    "top": "lfe_stage_tb",
     "files": [
-      "rtl/top/reg_port.sv",
-      "rtl/top/cfg_cdc.sv",
-      "rtl/top/window_ctrl.sv",
-      "rtl/top/weight_loader.sv",
-      "rtl/top/pixel_in.sv",
-      "rtl/top/feature_out.sv",
-      "rtl/top/stage_links.sv",
-      "rtl/top/lfe_top.sv",
       "tb/lfe_ref_pkg.sv",
-      "tb/lfe_tb.sv"
+      "tb/stage/lfe_stage_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 10,
-    "instance": "dut.u_stage0",
     "plusargs": [
       "+test=workload",
-      "+test=mixed +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=weights +seed=3",
-      "+test=illegal +seed=4",
-      "+test=reset_core +seed=5",
-      "+test=reset_reg +seed=6",
-      "+test=reset_min +seed=7",
-      "+test=regs +seed=8",
-      "+test=protocol +seed=9",
-      "+test=mixed +seed=10",
-      "+test=reset_min +seed=11"
+      "+test=layers +seed=1",
+      "+test=layers +seed=2",
+      "+test=requant +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=errors +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset +seed=7",
+      "+test=protocol +seed=8",
+      "+test=rate +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
@@ -70,8 +59,7 @@
   "model": "tb/lfe_ref_pkg.sv",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -236,5 +236,33 @@ argument.
      - ``rtl_freeze`` record in runs; partition port table (Interface, section Stage
        partition ports)
 
+   * - R20
+     - The partition's own bench measures a 1x1 layer of 16 to 16 channels at 22 cycles
+       per pixel, where the throughput formula gave 16. The result register is released
+       when the requantizer issues its last channel, and the next pixel's result set
+       arrives six cycles after its last term: one cycle from ``window_seq`` to the term
+       register, three lane stages, the completion flag and the load. The formula left
+       these six cycles out for requantizer-bound layers.
+     - minor
+     - The formula is corrected to C_out + 6 for the requantizer time (Specification,
+       section Throughput). The requirements fix only the 3x3 layer of 16 to 16
+       channels, which stays lane-bound at 144 cycles. A requantizer-bound stage loses
+       up to 6 cycles a pixel; releasing the result set earlier needs a stall-free tail
+       of channel issues and is left for a later revision.
+     - ``+test=rate`` of the partition bench, every layer shape against the corrected
+       formula
+   * - R21
+     - After a buffet error the stage drops ``sts_busy``, which closes the clock gates of
+       the lanes and the requantizer while a pixel is still in them. Their valid flags
+       run on the free clock, so the packer took bytes from frozen registers and the down
+       link sent a wrong word after the error. The partition bench found it with a
+       1x1 stride-2 layer whose row of 8 words meets a capacity of 7.
+     - minor
+     - The packer takes no byte once the error is set, so the stage stops as the
+       specification states and no word leaves after the error. RTL change after
+       freeze.
+     - ``+test=errors`` of the partition bench, shrink beyond capacity after a completed
+       strip; ``rtl_freeze`` record in runs
+
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.

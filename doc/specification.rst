@@ -135,11 +135,14 @@ link times:
 .. math::
 
    c_i = \max\left(k_i^2 \cdot C_{in,i} \cdot \lceil C_{out,i} / \mathrm{LANES} \rceil,\;
-   C_{out,i},\; \lceil C_{out,i} / 8 \rceil\right)
+   C_{out,i} + 6,\; \lceil C_{out,i} / 8 \rceil\right)
 
-With LANES = 16, a 3x3 layer of 16 to 16 channels takes 144 cycles per pixel, and the
-requantizer (16 cycles) and the link (2 cycles) are hidden behind the lanes. A 1x1 layer
-of 1 to 16 channels is requantizer-bound at 16 cycles.
+The requantizer time counts its C_out channel issues and the six cycles from the release
+of its result set to the arrival of the next one: the term register after ``window_seq``,
+three lane stages, the completion flag and the load (design review R20). With LANES =
+16, a 3x3 layer of 16 to 16 channels takes 144 cycles per pixel, and the requantizer (22
+cycles) and the link (2 cycles) are hidden behind the lanes. A 1x1 layer of 1 to 16
+channels is requantizer-bound at 22 cycles.
 
 Row period
 ~~~~~~~~~~

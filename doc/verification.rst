@@ -167,93 +167,114 @@ compiles at the start of every run, and its times include that.
 
 The workload gives a row period of 8,928 cycles and ``FIGURE cycles_per_pixel 144``.
 
-Mutants
--------
+Partition bench
+---------------
 
-The mutant check of sign-off draws 30 mutants over all modules and 20 in control
-logic, and the runs must catch 26 and 14 of them. On the partition the mutants sit in
-``lfe_stage``, which the bench reaches through the top.
+``lfe_stage_tb`` drives one ``lfe_stage`` at its own ports and is the partition's
+sign-off bench. It was written from Interfaces and registers, section Stage partition
+ports, and the Buffet and credit protocol, not from the stage RTL, and uses the same
+reference package as the top's bench. It plays the producer on the up link, with credit
+counting and the four-cycle return, and the consumer on the down link, which returns
+credits at a chosen rate. Every down-link word is checked against the reference model,
+every ``up_credit`` count against the shrink schedule of the protocol, and every
+``dn_valid`` against the credits the bench has returned. ``sts_busy``, ``sts_done``,
+``sts_error`` and ``sts_ready`` are checked for their timing after a start, an error and
+a reset. Weight writes, configuration and start come through the stage's own ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 26 74
+
+   * - plusargs
+     - what the run does
+   * - ``+test=workload``
+     - A 3x3 layer of 16 to 16 channels on 64 pixels over two strips; prints
+       ``FIGURE cycles_per_pixel``.
+   * - ``+test=layers +seed=1``, ``+seed=2``
+     - Kernels 1, 3 and 5 at strides 1 and 2, random channels and widths, one to three
+       strips each with new credits and zero points between them, random gaps on both
+       links.
+   * - ``+test=requant +seed=3``
+     - Fifteen requantizer corners: scale 0, 1 and 65,535, shifts 0 to 31, zero points
+       -128 and 127, saturation both ways and exact halves.
+   * - ``+test=backpressure +seed=4``
+     - Down-link credits held back for spells of 200 to 3,000 cycles, returned in
+       batches, partial counts and a credit of 1 and 2 words.
+   * - ``+test=errors +seed=5``
+     - A read beyond capacity (3x3 and 5x5 with a capacity one word below the span), a
+       producer that ignores its credits, a correct strip after the errors, and a shrink
+       beyond capacity after a completed strip (1x1 stride 2 with a row of 8 words and a
+       capacity of 7). Each must set ``sts_error`` within its window, and every word that
+       leaves before it must be correct.
+   * - ``+test=reset +seed=6``, ``+seed=7``
+     - 25 core resets of the minimum length or up to three times it, during weight
+       writes, within six cycles of a start, in mid-strip, after done and after an
+       error; then a weight write or a start in the first cycle that shows
+       ``sts_ready``.
+   * - ``+test=protocol +seed=8``
+     - Protocol cases 2, 4 and 5 at the stage's ports: a one-channel 1x1 layer at full
+       rate, the row changes of a 1x1 stride-2 layer (4 words, then 128), a capacity
+       equal to the span, a 5x5 layer of 10 channels at capacity 640, a write buffer full
+       across a bank boundary, bursts, 255 rows.
+   * - ``+test=rate +seed=9``
+     - The row period of seven layer shapes with both links free, against the cycles per
+       pixel of Design specification, section Throughput.
+
+Two of its runs failed first on the frozen RTL, and both are design review items:
+``+test=rate`` measured a 1x1 layer of 16 to 16 channels at 22 cycles per pixel against
+the formula's 16 (R20, the formula was corrected), and ``+test=errors`` received a wrong
+word after the shrink beyond capacity (R21, an RTL change). With both, all ten runs
+pass, in 127 s of the sign-off command's bench check.
+
+Coverage and mutants
+--------------------
+
+The mutant check of sign-off draws 30 mutants over all modules and 20 in control
+logic, and the runs must catch 26 and 14 of them. The partition's draw is judged on the
+partition bench and the top's on the top bench. The figures are those of the whole
+sign-off run named in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
    * - level
+     - lines and branches
      - all modules
      - control logic
    * - ``lfe_stage``
-     - 25 of 30
-     - 15 of 20
+     - 100% and 100%
+     - 28 of 30
+     - 17 of 20
    * - ``lfe_top``
+     - 98.9% and 98.8%
      - 28 of 30
      - 16 of 20
 
-Two scenarios of ``+test=protocol +seed=9`` are aimed at the partition's draw, and
-that run catches both mutants. The strips of 24 rows take the output row counter of
-stage 0 past 16, so a stuck bit 4 of ``out_y`` keeps the stage from reaching its last
-row and the run times out. The burst-fed 3x3 layers at width 64 make the window read
-the newest word while the write buffer holds one word on each side of a bank boundary
-(addresses 127 and 128). With the second entry's address compare broken, that read
-goes to the bank and returns an old word.
+The partition's five survivors, each with the reason read from the RTL why its effect does
+not reach the stage's ports in these runs (none was simulated further):
 
-The top's draw passes both bars. Its survivors were not examined further: in the main
-set, the credit count of stage 2's down link decremented in every cycle and bit 61 of
-stage 2's packer assembly stuck at 1, and in the control set, the start request of the
-register port, the enable of ``term_act`` in stage 0, the start enable of
-``channel_last`` in stage 1 and the hold check of stage 2's read request.
+* ``buffet_ctrl.sv`` line 138, the write buffer count set to 2 by a start or reset.
+  The two stale entries drain in the two cycles after the stage's ``start`` flop, before
+  the first word of a strip can arrive through the link and input registers.
+* ``buffet_ctrl.sv`` line 35, bit 9 of the head wrap. The head then stays 768 above its
+  true value, and the read address wrap still gives the right bank unless head and
+  offset together pass 1535, which needs an offset of at least 513 with the head
+  between 247 and 255.
+* ``window_seq.sv`` line 210, ``term_valid`` not cleared by a reset or start. Its next
+  value is ``emit``, which is 0 in a reset and at every start.
+* ``out_pack.sv`` line 39, the assembly loaded in every cycle. The requantizer issues
+  the channels of a word in consecutive cycles, so the next valid channel after a gap
+  is always the first of a word, which clears the assembly.
+* ``requant.sv`` line 59, ``active`` and ``channel`` not reset. A reset clears the
+  packer's reserved count, and the requantizer finishes the word it was issuing within
+  16 cycles, inside the 40 cycles of the shortest core reset.
 
-The survivors below cannot be shown at the ports of ``lfe_top``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - mutant
-     - reason
-   * - ``buffet_ctrl.sv`` line 138, write buffer count of 2 after a start or reset
-     - The two stale entries drain in the two cycles after the stage's ``start`` flop.
-       The first word of a strip reaches the buffet three cycles after that flop at the
-       earliest (the pixel source's send register, the link register and the stage's
-       up-link register), and the strip writes every address again before it reads it.
-   * - ``stage_link.sv`` line 40, ``dn_last`` stuck at 0
-     - The top carries ``dn_last`` of stages 0 to 2 only to ``up_last`` of the next
-       stage, which the stage does not read, and leaves that of stage 3 open. The output
-       frames its rows by counting words.
-   * - ``window_seq.sv`` line 213, ``pixel_row_end`` set to 1 by a start
-     - The flag reaches only ``dn_last``, through the requantizer's row flag and the
-       packer queue, as above.
-   * - ``buffet_ctrl.sv`` line 35, bit 9 of the head wrap
-     - The head then stays 768 above its true value until it passes 1023, and the read
-       address wrap still gives the right bank unless head and offset together pass 1535.
-       That needs an offset of at least 513, so a 5x5 layer of two-word pixels at width
-       64, with the true head between 247 and 255. At width 64 every row starts at a
-       multiple of 128 words and the head moves at most 118 words within a row, so it
-       never lies there. The mutated RTL, simulated outside sign-off on such layers at
-       strides 1 and 2 past the wrap, gave correct words.
-   * - ``requant.sv`` line 58, bit 2 of the channel in the issue condition
-     - The requantizer then waits for a free packer slot at channel 4 or 12 of a word as
-       well as at its first channel. Words and their order are unchanged, and only the
-       cycle of ``feat_tvalid`` moves, which the bench does not check.
-   * - ``buffet_ctrl.sv`` line 55, fill beyond capacity never an error
-     - Each producer starts with the capacity of the next stage as its credit, so a fill
-       beyond capacity needs a design fault elsewhere.
-   * - ``window_seq.sv`` line 213, ``term_valid`` not cleared by a reset or start
-     - Its next value is ``emit``, which is 0 in a reset (``busy`` is 0) and at every
-       start (the holding registers of the finished strip are empty).
-   * - ``stage_cfg.sv`` line 90, ``shift`` loaded in every cycle but the start
-     - The stage's configuration inputs change only when a new run's configuration is
-       copied, while every stage is idle and at least ten cycles before its first
-       ``ctl_start``, so ``shift`` holds the same value.
-   * - ``out_pack.sv`` line 41, assembly loaded in every cycle
-     - The requantizer issues the channels of a word in consecutive cycles, so the next
-       valid channel after a gap is always the first of a word, which clears the
-       assembly.
-   * - ``requant.sv`` line 63, ``active`` and ``channel`` not reset
-     - A reset clears the packer's reserved count, so the requantizer finishes the word
-       it was issuing within 16 cycles, well inside the 40 cycles of the shortest core
-       reset, and is idle when the reset ends.
-
-The partition therefore stays at 25 of 30 in its main draw, one short of the bar.
+The top's survivors were not examined further: in the main set, the credit count of
+stage 2's down link decremented in every cycle and bit 61 of stage 2's packer assembly
+stuck at 1, and in the control set, the start request of the register port, the enable
+of ``term_act`` in stage 0, the start enable of ``channel_last`` in stage 1 and the hold
+check of stage 2's read request.
 
 Not covered by the testbench
 ----------------------------
@@ -267,7 +288,7 @@ other runs:
   edge (R3, protocol cases 1 and 6),
 * no ``ctl_start`` reaching a busy stage (R16),
 * a stage with ``cfg_capacity`` below its span stopping with ``sts_error`` (protocol
-  case 3), which needs the stage's own ports,
+  case 3), which the partition bench runs at the stage's own ports,
 * unknown control outputs after reset in a four-state run, and scan shift through
   every chain (R7, R14).
 

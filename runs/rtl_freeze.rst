@@ -74,3 +74,8 @@ rebuilt from the changed RTL.
    * - assertion ``start_meets_idle_stage`` in ``lfe_top``
      - design review R16 named only the multi-strip runs; no check stated that a start
        never reaches a busy stage
+   * - ``lfe_stage``: the packer's byte input masked by the stage's error flag
+     - design review R21: after a buffet error the gated lanes and requantizer stopped
+       mid-pixel and a wrong word left on the down link; the partition bench's
+       shrink-beyond-capacity case failed on the frozen RTL with ``dn word 1 (pixel 1,
+       word 0): 000000001a18ff16, expected 0000000011effe0a``

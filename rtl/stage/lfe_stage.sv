@@ -334,7 +334,8 @@ module lfe_stage #(
     .clk           (clk_core),
     .rst_n         (rst_n),
     .start         (start),
-    .in_valid      (channel_valid),
+    // after an error the gated lanes and requantizer stop mid-pixel, so nothing they still hold leaves
+    .in_valid      (channel_valid & ~halt),
     .in_value      (channel_value),
     .in_byte       (channel_byte),
     .in_word_first (channel_word_first),
