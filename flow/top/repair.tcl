@@ -1,3 +1,52 @@
+# strip and band blockages
+# The soft blockages of macros.tcl keep global placement out of the notch strip and the
+# bottom band, but the buffers of port and setup repair were still legalized into them
+# (run R11: 1 track of overflow on M2 at the strip's west end, among 16 repair buffers).
+# From here on each soft blockage is replaced by hard ones over the gaps between the
+# fixed taps and end caps of each row in it, so that legalization and every later repair
+# place their cells in the elbow and the channels and leave the strip and band to wires.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  odb::dbBlockage_destroy $blockage
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y0 [$row_box yMin]
+    set row_y1 [$row_box yMax]
+    if {$row_y0 < $y0 || $row_y1 > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        continue
+      }
+      set inst_box [$inst getBBox]
+      if {[$inst_box yMin] < $row_y1 && [$inst_box yMax] > $row_y0 && [$inst_box xMax] > $x0 && [$inst_box xMin] < $x1} {
+        lappend fixed [list [$inst_box xMin] [$inst_box xMax]]
+      }
+    }
+    set x $x0
+    foreach span [lsort -integer -index 0 $fixed] {
+      lassign $span left right
+      if {$left > $x} {
+        odb::dbBlockage_create $block $x $row_y0 $left $row_y1
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < $x1} {
+      odb::dbBlockage_create $block $x $row_y0 $x1 $row_y1
+    }
+  }
+}
+
 # port buffers
 # Sign-off wants a buffer at every port that switches. The port buffering of the flow left
 # wgt_tvalid driving logic directly, so an input that does not drive one buffer gets one
