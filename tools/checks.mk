@@ -199,9 +199,10 @@ check-clock-bad:
 check_signoff = $(check_root)/build/signoff
 CHECK_FLAT_TOP   ?= $(check_signoff)/lfe_top
 CHECK_FLAT_STAGE ?= $(check_signoff)/lfe_stage
+CHECK_FLAT_SDC   ?= $(check_root)/constraints/lfe_top.sdc
 check_flat = TOP_NETLIST=$(CHECK_FLAT_TOP)/layout/final.v STAGE_NETLIST=$(CHECK_FLAT_STAGE)/layout/final.v \
   TOP_SPEF=$(CHECK_FLAT_TOP)/parasitics/$(2).spef STAGE_SPEF=$(CHECK_FLAT_STAGE)/parasitics/$(2).spef \
-  LIBS="$(call check_libs,$(2))" TOP_SDC=$(check_root)/constraints/lfe_top.sdc LFE_MODE=$(1) CORNER=$(2) \
+  LIBS="$(call check_libs,$(2))" TOP_SDC=$(CHECK_FLAT_SDC) LFE_MODE=$(1) CORNER=$(2) \
   $(check_run) laypnr -no_init -threads $(CHECK_THREADS) -exit $(check_root)/scripts/flat_timing.tcl
 
 .PHONY: check-flat check-flat-bad

@@ -133,6 +133,10 @@ b0-checks:
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/checks.mk check-scan-lfe_stage check-scan-lfe_top \
 	  CHECK_CPUS=$(ECO_CPUS) check_out=$(ROOT)/build/lfe_stage_b0/checks \
 	  check_scan_netlists_lfe_stage=$(lfe_stage_b0_results)/6_final.v check_scan_netlists_lfe_top="$(eco_scan_netlists)" \
+	  || status=1; \
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/checks.mk check-flat CHECK_CPUS=$(ECO_CPUS) \
+	  check_out=$(ROOT)/build/lfe_top_b0/checks CHECK_FLAT_TOP=$(ROOT)/build/signoff/lfe_top_b0 \
+	  CHECK_FLAT_STAGE=$(ROOT)/build/signoff/lfe_stage_b0 CHECK_FLAT_SDC=$(ROOT)/constraints/lfe_top_b0.sdc \
 	  || status=1; exit $$status
 
 b0-checks-bad: check_out = $(ROOT)/build/lfe_stage_b0/checks
