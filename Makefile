@@ -22,7 +22,8 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make lfe_stage-place / top-place   placement of each level"
 	@echo "make ci         the checks that CI runs"
-	@echo "make signoff    both levels rebuilt to GDS, signed off, and the own checks"
+	@echo "make signoff    A0 and B0 of both levels rebuilt to GDS, signed off, and the own checks"
+	@echo "make handoff    the views for chip integration, both levels and revisions"
 
 model:
 	$(MAKE) -C model
@@ -51,12 +52,26 @@ ci-early: ci-layout synth-lfe_top
 
 ci: tools-check ci-function ci-layout ci-early
 
-# every level from its sources to GDS, the sign-off of each, then the project's own checks
+# Every level from its sources to GDS, A0 and then the B0 ECO on the A0 databases, the
+# sign-off of each of the four, then the own checks of both revisions. The B0 databases are
+# built while the A0 sign-off runs; the sign-off runs follow one another.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0
+
 signoff: tools-check synth lfe_stage-views lfe_top-final
+	@mkdir -p build
 	status=0; \
-	$(SIGNOFF) run signoff/lfe_stage.toml || status=1; \
-	$(SIGNOFF) run signoff/lfe_top.toml || status=1; \
+	$(MAKE) --no-print-directory lfe_stage-b0 lfe_top-b0 > build/b0_build.log 2>&1 & b0=$$!; \
+	for config in lfe_stage lfe_top; do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	wait $$b0 || { status=1; tail -30 build/b0_build.log; }; \
+	for config in lfe_stage_b0 lfe_top_b0; do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad || status=1; \
 	exit $$status
 
 .PHONY: build-folder
