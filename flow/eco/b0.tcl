@@ -21,6 +21,16 @@ if {[file extension $::env(ECO_START)] eq ".def"} {
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# hard placement blockages
+# The top's notch strip and bottom band bar placement in A0, so that repair buffers stay
+# out of them. The ECO's buffers at the stage pins there would then be legalized up to
+# 40 um away, beyond the wires they split, so the bars are lifted for the ECO.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # parasitics of the A0 extraction, read before the constraints because the port budgets
 # count from the registers' clock arrival
 foreach corner {slow fast} {
