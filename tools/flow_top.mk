@@ -19,11 +19,11 @@ lfe_top_lefs = $(STAGE_LEF)
 lfe_top_1_synth = $(ROOT)/flow/lfe_top/config.mk
 lfe_top_2_1_floorplan = $(ROOT)/flow/lfe_top/config.mk $(ROOT)/flow/top/geometry.tcl $(ROOT)/flow/top/floorplan.tcl \
                         $(ROOT)/flow/top/scan_swap.tcl
-lfe_top_2_2_floorplan_macro = $(ROOT)/flow/top/macros.tcl
+lfe_top_2_2_floorplan_macro = $(ROOT)/flow/top/macros.tcl $(ROOT)/flow/top/strip_blockages.tcl
 lfe_top_2_4_floorplan_pdn = $(ROOT)/flow/top/pdn.tcl $(ROOT)/flow/top/pdn_finish.tcl
 lfe_top_3_2_place_iop = $(ROOT)/flow/top/pins.tcl
 lfe_top_3_3_place_gp = $(ROOT)/flow/top/scan_stitch.tcl
-lfe_top_3_5_place_dp = $(ROOT)/flow/top/repair.tcl $(ROOT)/flow/top/place_finish.tcl
+lfe_top_3_5_place_dp = $(ROOT)/flow/top/repair.tcl $(ROOT)/flow/top/place_finish.tcl $(ROOT)/flow/top/strip_blockages.tcl
 lfe_top_restarts = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_5_place_dp
 
 $(eval $(call pnr_level,lfe_top))
