@@ -1,156 +1,121 @@
 Runs
 ====
 
-Each row is one layout of ``lfe_stage`` placed with ``make -f tools/flow.mk
-lfe_stage-placed`` at 1.0 GHz and measured with ``lfe_stage-report`` (run 01 by the flow's
-own report after detailed placement). Setup is timed at SS and hold at FF, with ideal
-clocks and estimated wires. Design area counts cells, taps and SRAMs, and utilization is
-that area over the core. The record of each run, titled Stage placement and its number,
-gives its reasons and reports.
+Each row is one layout of the partition ``lfe_stage`` or of the top ``lfe_top`` at
+1.0 GHz. The partition is placed with ``make -f tools/flow.mk lfe_stage-placed`` and
+measured with ``lfe_stage-report`` (run P01 by the flow's own report after detailed
+placement), with setup at SS and hold at FF on ideal clocks and estimated wires. It is
+taken to GDS with ``make -f tools/flow.mk lfe_stage-final`` and measured with
+``lfe_stage-route-report`` on extracted parasitics, where setup and hold are the worst
+over SS and FF with propagated clocks. The top is made with ``make lfe_top-placed`` or
+``make lfe_top-final`` on the partition's views of its time and measured with
+``lfe_top-timing`` (R4 to R10 with ``STEP=6_final`` on the flow's extracted parasitics),
+with setup at SS and hold at FF, on ideal clocks at placement and propagated clocks after
+the tree.
+
+Design area counts cells, taps and SRAMs, and cell area counts standard cells without
+taps, fill and decaps. The DRC column gives the markers of the sign-off DRC deck, which
+saw 36 of the partition's 135 windows and found only rules that stock blocks break too.
+The detailed router's own violation count is not a DRC result and is given apart, as
+router, where a record states it. The records are titled Stage placement and Stage
+route with the partition's run number, and Top placement (P1, P2), Top placement 02
+(P3), Top route 01 (R1), Top route 02 (R2, R3) and Top route 03 (R4 to R10) for the top,
+whose outline is recorded in Top outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 16 12 9 6 9 9 10 8 7
+   :widths: 8 8 26 10 8 8 8 8 10 8 8
 
    * - run
-     - netlist
-     - die (um)
+     - level
+     - layout or change
      - stage reached
      - worst setup slack (ps)
      - TNS (ps)
      - worst hold slack (ps)
      - global route overflow
+     - DRC count
      - design area (um2)
-     - utilization
-     - SLVT
-   * - 01
-     - trial, 14,071 cells
-     - 79.812 x 141.75
+     - cell area (um2)
+   * - stage P01
+     - ``lfe_stage``
+     - trial netlist (14,071 cells), die 79.812 x 141.75 um
      - detailed placement
      - +59.4
      - 0
      - -8.2
      - not run
+     - not run
      - 6,192
-     - 54.7%
-     - not counted
-   * - 02
-     - synthesis, 15,026 cells
-     - 85.374 x 141.75
+     - not recorded
+   * - stage P02
+     - ``lfe_stage``
+     - synthesis netlist (15,026 cells), die 85.374 x 141.75 um
      - detailed placement
      - +50.2
      - 0
      - -7.0
      - 0
+     - not run
      - 6,245
-     - 51.6%
-     - 3.8%
-   * - 03
-     - synthesis, 15,026 cells
-     - 86.454 x 141.75
+     - not recorded
+   * - stage P03
+     - ``lfe_stage``
+     - core 0.54 um in from the east and west edges, die 86.454 x 141.75 um
      - detailed placement
      - +39.5
      - 0
      - -8.0
-     - not kept
+     - not recorded
+     - not run
      - 6,248
-     - 51.6%
-     - 2.9%
-   * - 04
-     - synthesis, 14,665 cells
-     - 86.454 x 141.75
+     - not recorded
+   * - stage P04
+     - ``lfe_stage``
+     - chosen synthesis build (14,665 cells) in the floorplan of P03
      - detailed placement
      - +70.8
      - 0
      - -8.0
      - 0
+     - not run
      - 6,259
-     - 51.7%
-     - 3.2%
-
-Routed runs
------------
-
-Each row is one layout of ``lfe_stage`` taken to GDS with ``make -f tools/flow.mk
-lfe_stage-final`` and measured with ``lfe_stage-route-report`` on extracted parasitics.
-Setup and hold are the worst over SS and FF with propagated clocks. Insertion is the mean
-clock arrival of the registers at SS. The records are titled Stage route and their number.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 22 12 9 6 9 9 8 10 8 7 9
-
-   * - run
-     - layout
-     - stage reached
-     - worst setup slack (ps)
-     - TNS (ps)
-     - worst hold slack (ps)
-     - global route overflow
-     - router violations
-     - design area (um2)
-     - utilization
-     - SLVT
-     - insertion (ps)
-   * - 01
-     - run 04 placement, SRAM clock buffers halfway
+     - not recorded
+   * - stage R01
+     - ``lfe_stage``
+     - P04 placement, SRAM clock buffers halfway
      - GDS
      - +78.6
      - 0
      - +7.3
      - 0
-     - 0
+     - router 0
      - 6,290
-     - 52.0%
-     - 4.3%
-     - 158.6
-   * - 02
+     - not recorded
+   * - stage R02
+     - ``lfe_stage``
      - pins moved, ICGx8DC gates
      - GDS, sign-off
      - +32.1
      - 0
      - +9.0
      - 0
-     - 0
+     - 10,690 sign-off, router 0
      - 6,295
-     - 52.0%
-     - 3.6%
-     - 152.8
-   * - 03
+     - 2,673.7
+   * - stage R03
+     - ``lfe_stage``
      - clock pin at the middle of the south edge, leaves at 55 ps, SRAMs at leaf level
      - GDS, sign-off
      - +50.5
      - 0
      - +8.8
      - 0
-     - 0
+     - 10,469 sign-off, router 0
      - 6,277
-     - 51.9%
-     - 4.2%
-     - 141.0
-
-Top runs
---------
-
-Each row is one layout of ``lfe_top`` made with ``make lfe_top-placed`` or ``make
-lfe_top-final`` on the partition's views of its time, measured with ``lfe_top-timing``.
-Setup is at SS and hold at FF; clocks are ideal at placement and propagated after the
-tree. The records are titled Top outline, Top placement and Top route.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 14 10 8 10 10 10 10
-
-   * - run
-     - layout
-     - stage reached
-     - worst setup slack (ps)
-     - TNS (ps)
-     - worst hold slack (ps)
-     - global route overflow
-     - router violations
-     - cell area (um2)
-   * - P1
+     - 2,656.3
+   * - top P1
+     - ``lfe_top``
      - stock placement, placed partition stand-in
      - placement
      - -343.9
@@ -159,16 +124,20 @@ tree. The records are titled Top outline, Top placement and Top route.
      - not run
      - not run
      - not recorded
-   * - P2
+     - not recorded
+   * - top P2
+     - ``lfe_top``
      - setup repair before detailed placement
      - placement
      - -29.8
      - -49.8
      - +2.9
-     - 2
+     - 2 tracks
      - not run
      - not recorded
-   * - P3
+     - 2,084
+   * - top P3
+     - ``lfe_top``
      - port reset synchronizers, top scan chains 4 and 5
      - placement
      - +35.0
@@ -176,53 +145,222 @@ tree. The records are titled Top outline, Top placement and Top route.
      - +10.5
      - 0
      - not run
+     - not recorded
      - 2,348
-   * - R1
-     - clock tree, M6 and M7 grid, routing to M7 on the partition's run 03
+   * - top R1
+     - ``lfe_top``
+     - clock tree, M6 and M7 grid, routing to M7 on the partition's R03
      - GDS
      - +73.9
      - 0
      - +8.6
      - 0
-     - 0
+     - router 0
+     - not recorded
      - 2,500
-   * - R2
+   * - top R2
+     - ``lfe_top``
      - R1 rebuilt on the partition's unbloated abstract and final views
      - GDS
      - +109.7
      - 0
      - +10.0
      - 5 tracks
-     - 0
+     - router 0
+     - not recorded
      - 2,507.6
-
-Row R3 is the top that was signed off (Top route 02): no scan bypass of the reset
-synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
-trimmed partition abstract and repairs 45% under the slew limit. Its sign-off gives
-+76.4 ps of setup at SS and +13.5 ps of hold.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 14 10 8 10 10 10 10
-
-   * - run
-     - layout
-     - stage reached
-     - worst setup slack (ps)
-     - TNS (ps)
-     - worst hold slack (ps)
-     - global route overflow
-     - router violations
-     - cell area (um2)
-   * - R3
+   * - top R3
+     - ``lfe_top``
      - R2 with the sign-off fixes of Top route 02
      - GDS, sign-off
      - +80.3
      - 0
      - +11.3
      - 424 tracks
-     - 0
+     - not recorded, router 0
+     - not recorded
      - 2,506.1
+   * - top R4
+     - ``lfe_top``
+     - R3 on the partition without the row-end flags, stock tree of LVT buffers
+     - GDS
+     - +87.6
+     - not recorded
+     - +8.3
+     - 17
+     - not run
+     - not recorded
+     - not recorded
+   * - top R5
+     - ``lfe_top``
+     - own clock trunk, one branch from a root at the port to each region and partition
+       pin
+     - clock tree, placement estimate
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - top R6
+     - ``lfe_top``
+     - SLVT tree buffers, BUFx4 to BUFx12f
+     - GDS
+     - +108.1
+     - not recorded
+     - +9.6
+     - 9
+     - not run
+     - not recorded
+     - not recorded
+   * - top R7
+     - ``lfe_top``
+     - R6 with BUFx16f and BUFx24 added, SRAMs fed three levels up
+     - GDS
+     - +110.7
+     - not recorded
+     - +9.5
+     - 19
+     - not run
+     - not recorded
+     - not recorded
+   * - top R8
+     - ``lfe_top``
+     - R6 with the SRAMs fed three levels up on SLVT buffers
+     - GDS
+     - +130.3
+     - not recorded
+     - +10.0
+     - 12
+     - not run
+     - not recorded
+     - not recorded
+   * - top R9
+     - ``lfe_top``
+     - R8 with the leaf slew aimed at 55 ps
+     - GDS
+     - +124.7
+     - not recorded
+     - +13.3
+     - 10
+     - not run
+     - not recorded
+     - not recorded
+   * - top R10
+     - ``lfe_top``
+     - R8 with a soft placement blockage over the notch strip
+     - GDS
+     - +111.6
+     - not recorded
+     - +7.2
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - top R10'
+     - ``lfe_top``
+     - R10 settings on the partition of the partition bench findings
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9 tracks (M2, M4, M6)
+     - router 0
+     - not recorded
+     - not recorded
+   * - top R11
+     - ``lfe_top``
+     - R10 on the RTL of the partition bench findings, with a soft blockage over the
+       bottom band below stages 2 and 3 as well
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 track (M2)
+     - router 0
+     - not recorded
+     - not recorded
+   * - top R12
+     - ``lfe_top``
+     - R11 with the strip and band blockages made hard over the gaps between fixed taps
+       before legalization
+     - GDS
+     - +95.8
+     - 0
+     - +11.6
+     - 0
+     - router 0
+     - not recorded
+     - 2,586.0
+   * - top R13
+     - ``lfe_top``
+     - R12 with the strip and band soft again from the clock tree on
+     - GDS
+     - +116.5
+     - 0
+     - +6.5
+     - 0
+     - router 0
+     - not recorded
+     - 2,492.1
+   * - stage A0
+     - ``lfe_stage``
+     - closing run at 75128bd, RTL with the partition bench findings
+     - GDS, sign-off
+     - +39.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,261.7
+     - 2,640.8
+   * - top A0
+     - ``lfe_top``
+     - closing run at 75128bd, the layout of R13
+     - GDS, sign-off
+     - +119.0
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - not recorded
+     - 2,492.1
+   * - stage B0
+     - ``lfe_stage``
+     - B0 ECO on stage A0, 10 ps hold uncertainty, 90 ps on every net
+     - GDS, sign-off
+     - +39.1
+     - 0
+     - +11.2
+     - incremental
+     - 0
+     - 6,278.5
+     - 2,657.5
+   * - top B0
+     - ``lfe_top``
+     - B0 ECO on top A0, timed on the partition's B0 views
+     - GDS, sign-off
+     - +119.8
+     - 0
+     - +6.6
+     - incremental
+     - 0
+     - not recorded
+     - 2,563.8
+
+Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
+synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
+trimmed partition abstract and repairs 45% under the slew limit. Its sign-off gives
++76.4 ps of setup at SS and +13.5 ps of hold. Row stage R03 is the partition of that
+run (Stage route 03), with +60.6 ps of setup at SS and +9.3 ps of hold at FF by
+sign-off.
+
+In top R12 the top's ``clk_core`` registers are clocked at 243.1 to 316.7 ps at SS, and
+the partition pins at 134.5 to 143.1 ps (Top route 04, which also records R10' to R13).
+The last four rows are the closing run of A0 closure and B0, where setup, TNS and hold
+are the sign-off command's worst over both modes, hold at each revision's own
+uncertainty, and the DRC count is sign-off's.
 
 The project's own checks are recorded in Own checks, and the first synthesis of both
 levels in First synthesis.

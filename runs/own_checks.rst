@@ -52,8 +52,11 @@ Checks
      - insertion delay and skew
      - newest database after the clock tree, with the flow's SPEF where it has one
      - latency to every clock sink at SS within the windows of the Design specification,
-       section Clock insertion (partition 120 to 180 ps, top 220 to 280 ps including the
-       partition's internal latency); FF and ``clk_reg`` are reported with no target
+       section Clock insertion (partition 120 to 180 ps; top 230 to 320 ps early to late
+       for every ``clk_core`` sink of both levels, including the partition's internal
+       latency, since the window was derived again in the A0 closure and the earlier
+       220 to 280 ps stand in the results below); FF and ``clk_reg`` are reported with
+       no target
    * - ``check-flat``
      - flat timing
      - each level's ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from its
@@ -237,3 +240,6 @@ commit that records the top's figures).
    * - flat timing, shift
      - PASS
      - setup at SS +222.8 ps, hold at FF +13.1 ps
+
+The own checks of the closing run at commit 75128bd, and of revision B0, are recorded in
+A0 closure and B0.
