@@ -17,3 +17,5 @@ stage partition ``lfe_stage``, hardened once and placed four times, and the top
    protocol
    verification
    design_review
+   integration
+   release_notes

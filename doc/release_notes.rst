@@ -1,0 +1,89 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 delivers Dalibarda-LFE in both revisions, A0 and B0, at both levels: the
+stage partition ``lfe_stage`` and the top ``lfe_top``, which holds four copies of the
+partition. A0 is the layout built from the RTL. B0 is the hold and transition ECO on the
+routed A0 databases of both levels, with the same outline, pins, power grid, macros,
+clock tree and flops, held to 10 ps of hold uncertainty and 90 ps of transition on every
+net. The differences between the revisions are listed in Integration notes, section
+Revisions A0 and B0.
+
+For each level and revision the release contains the hand-off views that ``make
+handoff`` builds (the routed database, GDS, LEF abstract, Liberty at SS, TT and FF, the
+netlist, SPEF at each extraction corner and the SDC of each mode), the sign-off
+configuration and the project's own checks. The documents are the Design specification,
+Interfaces and registers, Buffet and credit protocol, Verification, Design review, the
+Integration notes, these release notes and the run records.
+
+Results
+~~~~~~~
+
+The verdicts come from one ``make signoff`` run from a clean checkout of commit
+75128bd, and the release verdicts from ``signoff run --release`` on each configuration
+on the same build. The release runs also judge the recorded figures, which the
+recording run does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 22 30
+
+   * - level
+     - revision
+     - sign-off verdict
+     - release verdict
+     - own checks
+   * - ``lfe_stage``
+     - A0
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - all pass, each fails its bad input
+   * - ``lfe_top``
+     - A0
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - all pass, flat timing with the partitions
+   * - ``lfe_stage``
+     - B0
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - hold buffers 1.81%, frozen layout, SLVT, scan shift
+   * - ``lfe_top``
+     - B0
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - hold buffers 1.91%, frozen layout, SLVT, scan shift, flat timing
+
+Changes in 1.0
+~~~~~~~~~~~~~~
+
+* The partition is signed off on a testbench at its own ports. That bench found two
+  faults, and both were fixed: the down link no longer sends a word after a buffet error,
+  and the throughput formula now counts the lanes' latency of six cycles in the
+  requantizer time (Design review, R20 and R21).
+* The row-end flags are gone from the partition's ports and the links (R19).
+* An RTL assertion checks that a start never reaches a busy stage.
+* The top's clock tree is built of SLVT buffers, and every ``clk_core`` sink of both
+  levels lies in the window of 230 to 320 ps at SS.
+* The top routes without global-route overflow.
+
+Open items and limitations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty, so no sign-off item is open at either level or revision.
+These limitations stand:
+
+* A requantizer-bound layer (more output channels than k x k x C_in) takes C_out + 6
+  cycles a pixel rather than C_out. The required workload of 3x3 layers of 16 channels is
+  lane-bound and runs at 144 cycles a pixel.
+* The partition pins are clocked at 136.4 to 141.1 ps at SS, 1.1 ps past the
+  specification's window of 110 to 140 ps. The window of every register and the port
+  budgets hold.
+* The SRAMs of both levels have typical timing and power views only. The figures that
+  rest on them are estimates (Integration notes, section Estimates).
+* The IR-drop limits give the whole 3% budget to the two levels, so the share left for
+  the chip grid above the block rests on the measured figures only and has to be agreed
+  with chip integration (Integration notes, section IR drop).
