@@ -4,19 +4,22 @@ SYNTH_VT ?= RVT LVT
 
 synth_json_lfe_stage := designs/lfe_stage.json
 synth_json_lfe_top := design.json
+synth_json_lfe_stage_hs := designs/lfe_stage.json
+synth_top_lfe_stage_hs := lfe_stage
 synth_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
-.PHONY: synth synth-lfe_stage synth-lfe_top
+.PHONY: synth synth-lfe_stage synth-lfe_top synth-lfe_stage_hs
 synth: synth-lfe_stage synth-lfe_top
 synth-lfe_stage: build/lfe_stage/synth/synth.v
 synth-lfe_top: build/lfe_top/synth/synth.v
+synth-lfe_stage_hs: build/lfe_stage_hs/synth/synth.v
 
 # a failed run leaves no netlist, so make stops here and the next call starts again
 .SECONDEXPANSION:
-build/lfe_stage/synth/synth.v build/lfe_top/synth/synth.v: build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $$(synth_json_$$*) $$(call synth_files,$$(synth_json_$$*))
+build/lfe_stage/synth/synth.v build/lfe_top/synth/synth.v build/lfe_stage_hs/synth/synth.v: build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $$(synth_json_$$*) $$(call synth_files,$$(synth_json_$$*))
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" taskset -c $(SYNTH_CPUS) \
-	  gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(call synth_files,$(synth_json_$*)) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/$*.sdc taskset -c $(SYNTH_CPUS) \
+	  gatesyn --run-record $(@D)/run.json tools/synth.tcl $(or $(synth_top_$*),$*) $(@D) $(call synth_files,$(synth_json_$*)) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR|Note: \[FLOW-04)' $(@D)/synth.log || true
 	cat $(@D)/counts.txt

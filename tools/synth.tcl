@@ -3,6 +3,11 @@ set sources [lrange $argv 2 end]
 if {$top ni {lfe_stage lfe_top} || $out eq "" || ![llength $sources]} {
     error "usage: gatesyn tools/synth.tcl lfe_stage|lfe_top OUT_DIR SOURCES.."
 }
+# a speed grade synthesizes the same RTL against its own constraints (SYNTH_SDC)
+set sdc constraints/$top.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc $::env(SYNTH_SDC)
+}
 file mkdir $out
 
 set threads 4
@@ -67,7 +72,7 @@ if {$top eq "lfe_top"} {
 } else {
     read_rtl -top lfe_stage {*}$sources
 }
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # reset synchronizers
 # The test-mode gate at each synchronizer output keeps its own cells. Merged into the reset

@@ -1,0 +1,116 @@
+# Speed grade HS of both levels, through the same flow as A0 with the configurations in
+# flow/lfe_stage_hs and flow/lfe_top_hs. tools/flow.mk and tools/flow_top.mk must be
+# included first. The partition has its own netlist, synthesized against its HS
+# constraints, and the top keeps A0's.
+
+# partition
+lfe_stage_hs_netlist = build/lfe_stage_hs/synth/synth.v
+lfe_stage_hs_1_synth = $(ROOT)/flow/lfe_stage_hs/config.mk $(lfe_stage_1_synth)
+lfe_stage_hs_2_1_floorplan = $(lfe_stage_2_1_floorplan)
+lfe_stage_hs_2_2_floorplan_macro = $(lfe_stage_2_2_floorplan_macro)
+lfe_stage_hs_3_3_place_gp = $(lfe_stage_3_3_place_gp)
+lfe_stage_hs_3_5_place_dp = $(lfe_stage_3_5_place_dp)
+lfe_stage_hs_restarts = $(lfe_stage_restarts)
+
+$(eval $(call pnr_level,lfe_stage_hs))
+
+lfe_stage_hs_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+
+lfe_stage_hs_4_1_cts = $(lfe_stage_4_1_cts)
+$(eval $(call pnr_restart,lfe_stage_hs,4_1_cts))
+
+.PHONY: lfe_stage_hs-cts lfe_stage_hs-grt lfe_stage_hs-route lfe_stage_hs-final lfe_stage_hs-views
+lfe_stage_hs-cts: lfe_stage_hs-place $(lfe_stage_hs_pnr)/stamps/4_1_cts
+	$(lfe_stage_hs_flow) cts
+
+lfe_stage_hs-grt: lfe_stage_hs-cts
+	$(lfe_stage_hs_flow) grt
+
+lfe_stage_hs-route: lfe_stage_hs-grt
+	$(lfe_stage_hs_flow) route
+
+lfe_stage_hs-final: lfe_stage_hs-route
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_hs_logs)/5_2_route.log
+	$(lfe_stage_hs_flow) finish
+	ln -sf $(lfe_stage_hs_results)/6_final.def $(lfe_stage_hs_pnr)/final.def
+	ln -sf $(lfe_stage_hs_results)/6_final.gds $(lfe_stage_hs_pnr)/final.gds
+	ln -sf $(lfe_stage_hs_results)/6_final.v $(lfe_stage_hs_pnr)/final.v
+
+# abstract and timing views, one corner a session
+lfe_stage_hs_views = $(ROOT)/build/lfe_stage_hs/views
+lfe_stage_hs-views: lfe_stage_hs-final
+	mkdir -p $(lfe_stage_hs_views)
+	for corner in slow typical fast; do \
+	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_hs_views) $(lfe_stage_hs_flow) command \
+	    OR_ARGS="-exit $(ROOT)/flow/scripts/views.tcl" > $(lfe_stage_hs_logs)/6_9_views_$$corner.log 2>&1 \
+	    || { tail -20 $(lfe_stage_hs_logs)/6_9_views_$$corner.log; exit 1; }; \
+	done
+	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_hs_views)/lfe_stage.lef
+	ls -l $(lfe_stage_hs_views)
+
+.PHONY: lfe_stage_hs-route-report
+lfe_stage_hs-route-report:
+	$(lfe_stage_hs_flow) command OR_ARGS="-exit $(ROOT)/flow/scripts/report_route.tcl" > $(lfe_stage_hs_logs)/6_8_report.log 2>&1
+	@grep -E '^(worst slack|tns|core|cells|utilization|slvt|hold cells|clock)' $(lfe_stage_hs_logs)/6_8_report.log
+
+# top, on the partition's HS views
+lfe_top_hs_netlist = $(ROOT)/build/lfe_top/synth/synth.v
+lfe_top_hs_1_synth = $(ROOT)/flow/lfe_top_hs/config.mk $(lfe_top_1_synth)
+lfe_top_hs_2_1_floorplan = $(ROOT)/flow/lfe_top_hs/config.mk $(lfe_top_2_1_floorplan)
+lfe_top_hs_2_2_floorplan_macro = $(lfe_top_2_2_floorplan_macro)
+lfe_top_hs_2_4_floorplan_pdn = $(lfe_top_2_4_floorplan_pdn)
+lfe_top_hs_3_2_place_iop = $(lfe_top_3_2_place_iop)
+lfe_top_hs_3_3_place_gp = $(lfe_top_3_3_place_gp)
+lfe_top_hs_3_5_place_dp = $(lfe_top_3_5_place_dp)
+lfe_top_hs_restarts = $(lfe_top_restarts)
+
+$(eval $(call pnr_level,lfe_top_hs))
+
+lfe_top_hs_stage_views = $(addprefix $(lfe_stage_hs_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
+lfe_top_hs_flow += STAGE_LEF=$(lfe_stage_hs_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_hs_views)/lfe_stage_slow.lib \
+                   STAGE_FAST_LIB=$(lfe_stage_hs_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_hs_results)/6_final.gds \
+                   CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
+
+$(lfe_top_hs_pnr)/stamps/2_1_floorplan: $(lfe_top_hs_stage_views)
+
+lfe_top_hs_4_1_cts = $(lfe_top_4_1_cts)
+$(eval $(call pnr_restart,lfe_top_hs,4_1_cts))
+
+.PHONY: lfe_top_hs-cts lfe_top_hs-grt lfe_top_hs-route lfe_top_hs-final lfe_top_hs-timing
+lfe_top_hs-cts: lfe_top_hs-place $(lfe_top_hs_pnr)/stamps/4_1_cts
+	$(lfe_top_hs_flow) cts
+
+lfe_top_hs-grt: lfe_top_hs-cts
+	$(lfe_top_hs_flow) grt
+
+lfe_top_hs-route: lfe_top_hs-grt
+	$(lfe_top_hs_flow) route
+
+lfe_top_hs-final: lfe_top_hs-route
+	test -f $(lfe_stage_hs_results)/6_final.gds || (echo "lfe_top_hs: the partition has no HS GDS"; false)
+	$(lfe_top_hs_flow) finish
+	ln -sf $(lfe_top_hs_results)/6_final.def $(lfe_top_hs_pnr)/final.def
+	ln -sf $(lfe_top_hs_results)/6_final.gds $(lfe_top_hs_pnr)/final.gds
+	ln -sf $(lfe_top_hs_results)/6_final.v $(lfe_top_hs_pnr)/final.v
+
+lfe_top_hs-timing:
+	$(lfe_top_hs_flow) command OR_ARGS="-exit $(ROOT)/flow/top/report_clock.tcl" REPORT_DB=$(STEP).odb REPORT_SDC=$(STEP).sdc \
+	  $(if $(filter 5_1_grt,$(STEP)),REPORT_GLOBAL_ROUTE=1) \
+	  $(if $(filter 6_final,$(STEP)),REPORT_SPEF=$(lfe_top_hs_results)/6_final.spef) > $(lfe_top_hs_logs)/timing_$(STEP).log 2>&1 \
+	  || (tail -20 $(lfe_top_hs_logs)/timing_$(STEP).log; false)
+	grep -E '^(worst slack|tns|cells|clock arrival|  [a-z])' $(lfe_top_hs_logs)/timing_$(STEP).log
+
+# A0's routed databases and HS's own against the HS constraints, by path class
+# $(1) level, $(2) flow of the database, $(3) report name
+hs_grade_run = GRADE_DB=6_final GRADE_SDC=$(ROOT)/constraints/$(1)_hs.sdc $(2) command \
+	OR_ARGS="-exit $(ROOT)/flow/scripts/grade_timing.tcl" > $(ROOT)/build/$(1)_hs/$(3).log 2>&1 \
+	|| { tail -20 $(ROOT)/build/$(1)_hs/$(3).log; exit 1; }; \
+	grep -E '^(grade|class)' $(ROOT)/build/$(1)_hs/$(3).log | sed 's/^/$(3) /'
+
+.PHONY: hs-timing-report
+hs-timing-report:
+	@mkdir -p $(ROOT)/build/lfe_stage_hs $(ROOT)/build/lfe_top_hs
+	@$(call hs_grade_run,lfe_stage,$(lfe_stage_flow),a0)
+	@$(call hs_grade_run,lfe_stage,$(lfe_stage_hs_flow),hs)
+	@$(call hs_grade_run,lfe_top,$(lfe_top_flow),a0)
+	@$(call hs_grade_run,lfe_top,$(lfe_top_hs_flow),hs)
