@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/flow_hs.mk
 include tools/equiv.mk
 include tools/tools.mk
 include tools/checks.mk
