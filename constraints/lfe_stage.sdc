@@ -55,12 +55,11 @@ set_load 10 [all_outputs]
 # The 370 ps inside covers about 90 ps of clock to output at SS and the buffer to the pin,
 # or the input buffer and setup.
 #
-# The insertion target follows from the top's outputs, which have 1000 - 550 - 30 = 420 ps
-# from the clk_core port for insertion, clock to output (about 90 ps) and the output
-# buffer and wire (about 60 ps). That leaves 270 ps of insertion, and the top's tree is
-# aimed at 250 ps to every sink. About 100 ps of it is spent reaching the stage's clk_core
-# pin, so the partition's own insertion target is 150 ps, and its registers then meet the
-# top's link registers at the same latency.
+# Both sides count from the registers' mean clock arrival, so the insertion takes nothing
+# from either. The partition's registers are aimed at 150 ps from its clk_core pin, because
+# every clk_core register of both levels is aimed at 275 ps from the top's port and the
+# top's tree reaches the farthest partition pins at about 125 ps. The partition's
+# registers then meet the top's link registers at the same latency.
 set core [at_mean_arrival clk_core]
 set stage_budget 600
 
