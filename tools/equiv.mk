@@ -35,3 +35,15 @@ lfe_stage-eqcheck-bad:
 lfe_stage-equiv: lfe_stage-eqcheck
 lfe_stage-equiv-synth: lfe_stage-eqcheck-synth
 lfe_stage-equiv-bad: lfe_stage-eqcheck-bad
+
+# speed grade HS: its own netlist of the partition, synthesized from the same RTL
+eqcheck_stage_hs = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/equiv.tcl -design $(eqcheck_root)/designs/lfe_stage_hs.json \
+                     -hints $(eqcheck_root)/build/lfe_stage_hs/synth/stages \
+                     -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
+
+.PHONY: lfe_stage_hs-eqcheck-synth lfe_stage_hs-equiv-synth
+lfe_stage_hs-eqcheck-synth: build/lfe_stage_hs/synth/synth.v
+	$(eqcheck_stage_hs) -netlist $(eqcheck_root)/build/lfe_stage_hs/synth/synth.v \
+	  -folder $(eqcheck_root)/build/lfe_stage_hs/eqcheck/synth
+
+lfe_stage_hs-equiv-synth: lfe_stage_hs-eqcheck-synth

@@ -8,13 +8,17 @@ lfe_stage_hs_netlist = build/lfe_stage_hs/synth/synth.v
 lfe_stage_hs_1_synth = $(ROOT)/flow/lfe_stage_hs/config.mk $(lfe_stage_1_synth)
 lfe_stage_hs_2_1_floorplan = $(lfe_stage_2_1_floorplan)
 lfe_stage_hs_2_2_floorplan_macro = $(lfe_stage_2_2_floorplan_macro)
+lfe_stage_hs_2_4_floorplan_pdn = $(ROOT)/flow/scripts/pdn_hs.tcl $(ROOT)/flow/scripts/pdn.tcl
 lfe_stage_hs_3_3_place_gp = $(lfe_stage_3_3_place_gp)
 lfe_stage_hs_3_5_place_dp = $(lfe_stage_3_5_place_dp)
-lfe_stage_hs_restarts = $(lfe_stage_restarts)
+lfe_stage_hs_restarts = $(lfe_stage_restarts) 2_4_floorplan_pdn
 
 $(eval $(call pnr_level,lfe_stage_hs))
 
-lfe_stage_hs_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+# The leaves aim at 60 ps of slew over clusters at most 30 um across. On HS's placement
+# that clocked the latest register at 172 ps at SS, against 181 ps with the slew aim alone
+# and 180 ps at A0's settings, which left the partition pins no window at the top.
+lfe_stage_hs_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 60 -sink_clustering_max_diameter 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
 
 lfe_stage_hs_4_1_cts = $(lfe_stage_4_1_cts)
 $(eval $(call pnr_restart,lfe_stage_hs,4_1_cts))
@@ -59,7 +63,7 @@ lfe_top_hs_1_synth = $(ROOT)/flow/lfe_top_hs/config.mk $(lfe_top_1_synth)
 lfe_top_hs_2_1_floorplan = $(ROOT)/flow/lfe_top_hs/config.mk $(lfe_top_2_1_floorplan)
 lfe_top_hs_2_2_floorplan_macro = $(lfe_top_2_2_floorplan_macro)
 lfe_top_hs_2_4_floorplan_pdn = $(lfe_top_2_4_floorplan_pdn)
-lfe_top_hs_3_2_place_iop = $(lfe_top_3_2_place_iop)
+lfe_top_hs_3_2_place_iop = $(lfe_top_3_2_place_iop) $(ROOT)/flow/top/pins_hs.tcl $(lfe_top_results)/3_2_place_iop.tcl
 lfe_top_hs_3_3_place_gp = $(lfe_top_3_3_place_gp)
 lfe_top_hs_3_5_place_dp = $(lfe_top_3_5_place_dp)
 lfe_top_hs_restarts = $(lfe_top_restarts)
@@ -74,10 +78,12 @@ lfe_top_hs_flow += STAGE_LEF=$(lfe_stage_hs_views)/lfe_stage.lef STAGE_LIB=$(lfe
 $(lfe_top_hs_pnr)/stamps/2_1_floorplan: $(lfe_top_hs_stage_views)
 
 lfe_top_hs_4_1_cts = $(lfe_top_4_1_cts)
+lfe_top_hs_5_1_grt = $(ROOT)/flow/top/grt_finish.tcl
 $(eval $(call pnr_restart,lfe_top_hs,4_1_cts))
+$(eval $(call pnr_restart,lfe_top_hs,5_1_grt))
 
 .PHONY: lfe_top_hs-cts lfe_top_hs-grt lfe_top_hs-route lfe_top_hs-final lfe_top_hs-timing
-lfe_top_hs-cts: lfe_top_hs-place $(lfe_top_hs_pnr)/stamps/4_1_cts
+lfe_top_hs-cts: lfe_top_hs-place $(lfe_top_hs_pnr)/stamps/4_1_cts $(lfe_top_hs_pnr)/stamps/5_1_grt
 	$(lfe_top_hs_flow) cts
 
 lfe_top_hs-grt: lfe_top_hs-cts
@@ -113,4 +119,46 @@ hs-timing-report:
 	@$(call hs_grade_run,lfe_stage,$(lfe_stage_flow),a0)
 	@$(call hs_grade_run,lfe_stage,$(lfe_stage_hs_flow),hs)
 	@$(call hs_grade_run,lfe_top,$(lfe_top_flow),a0)
-	@$(call hs_grade_run,lfe_top,$(lfe_top_hs_flow),hs)
+	@$(call hs_grade_run,lfe_top,$(lfe_top_hs_eco_flow),hs)
+
+# closing ECO of the top
+# Loads at the end of wires over the partitions read up to 92 ps at sign-off after the
+# flow's own repairs, against the 90 ps limit, so the routed top gets the rounds of the
+# B0 ECO script against the HS constraints: a buffer beside each such load from 58 ps
+# on, then hold and setup repair of what changed. The clock tree, pins and outline stay.
+lfe_top_hs_eco         = $(ROOT)/build/lfe_top_hs/eco
+lfe_top_hs_eco_start   = $(lfe_top_hs_eco)/start
+lfe_top_hs_eco_pnr     = $(lfe_top_hs_eco)/pnr
+lfe_top_hs_eco_results = $(lfe_top_hs_eco_pnr)/results/asap7/lfe_top_hs/base
+lfe_top_hs_eco_logs    = $(lfe_top_hs_eco_pnr)/logs/asap7/lfe_top_hs/base
+lfe_top_hs_eco_reports = $(lfe_top_hs_eco_pnr)/reports/asap7/lfe_top_hs/base
+lfe_top_hs_eco_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                         DESIGN_CONFIG=$(ROOT)/flow/lfe_top_hs/config.mk WORK_HOME=$(lfe_top_hs_eco_pnr) \
+                         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_CORES) \
+                         STAGE_LEF=$(lfe_stage_hs_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_hs_views)/lfe_stage_slow.lib \
+                         STAGE_FAST_LIB=$(lfe_stage_hs_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_hs_results)/6_final.gds
+
+$(lfe_top_hs_eco_start)/6_final.odb: $(lfe_top_hs_results)/6_final.odb
+	mkdir -p $(@D)
+	cp $(addprefix $(lfe_top_hs_results)/6_final.,def spef v) $(@D)/
+	cp $< $@
+
+$(lfe_top_hs_eco_results)/6_final.odb: $(lfe_top_hs_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_hs.sdc
+	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
+	mkdir -p $(@D) $(lfe_top_hs_eco_logs) $(lfe_top_hs_eco_reports)
+	ECO_START=$< ECO_SPEF=$(lfe_top_hs_eco_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_hs.sdc \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
+	  ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
+	  $(lfe_top_hs_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/b0.tcl" \
+	  > $(lfe_top_hs_eco_logs)/6_eco.log 2>&1 || (tail -30 $(lfe_top_hs_eco_logs)/6_eco.log; rm -f $@; false)
+	@grep '^eco ' $(lfe_top_hs_eco_logs)/6_eco.log
+	@last=$$(grep 'Number of violations' $(lfe_top_hs_eco_logs)/6_eco.log | tail -1); \
+	case "$$last" in *"violations = 0.") echo "lfe_top HS: routed without violations";; \
+	  *) echo "lfe_top HS: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
+
+$(lfe_top_hs_eco_results)/6_final.gds: $(lfe_top_hs_eco_results)/6_final.odb
+	$(lfe_top_hs_eco_flow) do-gds > $(lfe_top_hs_eco_logs)/6_gds.log 2>&1 || (tail -20 $(lfe_top_hs_eco_logs)/6_gds.log; false)
+	test -s $@
+
+.PHONY: lfe_top_hs-eco
+lfe_top_hs-eco: $(lfe_top_hs_eco_results)/6_final.gds
