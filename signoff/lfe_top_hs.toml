@@ -1,11 +1,12 @@
 include = "signoff/lfe_top_hs.limits.toml"
 design = "designs/lfe_top_hs.json"
 
-# HS keeps A0's netlist of the top and is laid out on the partition's HS views.
+# HS keeps A0's netlist of the top and is laid out on the partition's HS views. The
+# layout is the routed top after its closing ECO.
 [files]
 synth = "build/lfe_top/synth/synth.v"
-def = "build/lfe_top_hs/pnr/final.def"
-gds = "build/lfe_top_hs/pnr/final.gds"
+def = "build/lfe_top_hs/eco/pnr/results/asap7/lfe_top_hs/base/6_final.def"
+gds = "build/lfe_top_hs/eco/pnr/results/asap7/lfe_top_hs/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,11 +23,11 @@ start = "build/lfe_top/pnr/final.def"
 keep = ["outline", "ports", "pins", "pin_order"]
 reason = "HS is a drop-in for A0 in the same chip floorplan, so the top keeps A0's outline, port list and signal and supply pins"
 
-# scan ports, clocks and resets, and every port in shift mode
+# scan ports, clocks and resets, and every port in shift mode, at a fifth of 909 ps
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.181]
+output_ns = [0.0, 0.181]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -12,3 +12,8 @@ export LFE_STAGE_SDC = $(STAGE_ROOT)/constraints/lfe_stage_hs.sdc
 # Repairs aim a fifth under the 90 ps transition limit, because extracted wires read
 # slower than the placement estimate.
 export SLEW_MARGIN = 20
+
+# power grid
+# A0's grid, with the north and south rows kept free of cells that draw current, because
+# their rails lie on the die edge and take no via.
+export PDN_TCL = $(STAGE_SCRIPTS)/pdn_hs.tcl
