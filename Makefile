@@ -12,6 +12,7 @@ include tools/equiv.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/checks_hs.mk
 include tools/handoff.mk
 
 SIGNOFF ?= signoff
@@ -23,8 +24,8 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make lfe_stage-place / top-place   placement of each level"
 	@echo "make ci         the checks that CI runs"
-	@echo "make signoff    A0 and B0 of both levels rebuilt to GDS, signed off, and the own checks"
-	@echo "make handoff    the views for chip integration, both levels and revisions"
+	@echo "make signoff    A0, B0 and HS of both levels rebuilt to GDS, signed off, and the own checks"
+	@echo "make handoff    the views for chip integration, both levels, revisions and grades"
 
 model:
 	$(MAKE) -C model
@@ -53,16 +54,18 @@ ci-early: ci-layout synth-lfe_top
 
 ci: tools-check ci-function ci-layout ci-early
 
-# Every level from its sources to GDS, A0 and then the B0 ECO on the A0 databases, the
-# sign-off of each of the four, then the own checks of both revisions. The B0 databases are
-# built while the A0 sign-off runs; the sign-off runs follow one another.
+# Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases and speed
+# grade HS from the same RTL, the sign-off of each of the six, then the own checks of
+# every revision and grade. B0 and HS are built while the A0 sign-off runs; the sign-off
+# runs follow one another.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0
+SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs
 
 signoff: tools-check synth lfe_stage-views lfe_top-final
 	@mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory lfe_stage-b0 lfe_top-b0 > build/b0_build.log 2>&1 & b0=$$!; \
+	$(MAKE) --no-print-directory lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco hs-timing-report > build/hs_build.log 2>&1 & hs=$$!; \
 	for config in lfe_stage lfe_top; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
@@ -70,9 +73,15 @@ signoff: tools-check synth lfe_stage-views lfe_top-final
 	for config in lfe_stage_b0 lfe_top_b0; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	wait $$hs || { status=1; tail -30 build/hs_build.log; }; \
+	grep -E '^(a0|hs) (grade|class)' build/hs_build.log; \
+	for config in lfe_stage_hs lfe_top_hs; do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad || status=1; \
+	$(MAKE) --no-print-directory hs-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad || status=1; \
 	exit $$status
 
 .PHONY: build-folder

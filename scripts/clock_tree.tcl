@@ -80,6 +80,40 @@ foreach clock [all_clocks] {
   }
 }
 
+# partition clock pins at the top, where a grade gives them a window (STAGE_PIN_WINDOW)
+if {$level eq "lfe_top" && $corner eq "SS" && [info exists ::env(STAGE_PIN_WINDOW)]} {
+  lassign $::env(STAGE_PIN_WINDOW) low high
+  set arrivals {}
+  foreach inst [get_cells -filter "ref_name == lfe_stage" *] {
+    set pin [get_pins [get_full_name $inst]/clk_core]
+    sta::redirect_string_begin
+    report_arrival -digits 2 $pin
+    set text [sta::redirect_string_end]
+    set head "(clk_core ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      puts "FAIL clock tree $level partition pins at $corner: no arrival at [get_full_name $pin]"
+      incr faults
+      continue
+    }
+    lappend arrivals $early $late
+  }
+  incr judged
+  if {[llength $arrivals] != 8} {
+    puts "FAIL clock tree $level partition pins at $corner: [expr {[llength $arrivals] / 2}] of 4 pins timed"
+    incr faults
+  } else {
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set verdict [expr {$earliest >= $low && $latest <= $high ? "PASS" : "FAIL"}]
+    puts [format "%s clock tree %s partition pins at %s: %.1f to %.1f ps (window %s to %s ps)" \
+      $verdict $level $corner $earliest $latest $low $high]
+    if {$verdict eq "FAIL"} {
+      incr faults
+    }
+  }
+}
+
 if {$corner eq "SS" && $judged == 0} {
   puts "FAIL clock tree $level at $corner: no clock with a target was found"
   incr faults

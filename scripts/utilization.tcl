@@ -47,6 +47,24 @@ set utilization [expr {100.0 * $used / $core_area}]
 puts [format "core %.1f um2: cells %.1f, taps %.1f, macros %.1f um2 (fill and decap %.1f um2 not counted)" \
   $core_area [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] [dict get $areas fill]]
 
+# A grade in A0's outline reports its figure without a target (UTILIZATION_TARGET=none).
+# The top's core is an L around the partitions, so its figure counts cells and taps
+# over the area of its rows.
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) eq "none"} {
+  set partitions [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] lfe_stage]
+  if {[llength $partitions]} {
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+    }
+    set utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps]) / $row_area}]
+    puts [format "REPORT utilization %s: %.1f%% of %.1f um2 of rows (no target)" [$block getName] $utilization $row_area]
+  } else {
+    puts [format "REPORT utilization %s: %.1f%% (no target)" [$block getName] $utilization]
+  }
+  exit 0
+}
 set low 50.0
 set high 54.0
 set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}]
