@@ -567,8 +567,10 @@ drops add.
      - 2.0%
      - from the top's M7 supply pins to its cells, macros and the partitions' pins
 
-The drop is computed at the workload's power with the specification's macro powers
-added.
+The drop is computed at the workload's power. The power of each SRAM in that analysis
+is what its Liberty view gives (about 2.8 mW for each partition SRAM, clock energy on the
+free-running clock) plus the figure below. The SRAM power is therefore counted from both
+sources, and the IR figures are conservative.
 
 .. list-table::
    :header-rows: 1
@@ -878,3 +880,137 @@ utilization gives near its hold-critical endpoints, so that B0 can add hold buff
 without moving frozen objects. The A0 RTL and scripts stay unchanged, and the build
 still reproduces the A0 databases, and B0 has a separate sign-off configuration at each
 level with the same limits, a table of frozen objects and the B0 targets.
+
+Speed grade HS
+--------------
+
+HS runs both levels at 1.1 GHz (909 ps) at the same SS corner, with A0's RTL and
+function, as a drop-in for A0 in the same chip floorplan. The top keeps A0's outline,
+port list, and signal and supply pins, so the pin tables of the integration notes hold
+for HS. The partition keeps its outline, port list and pin order on each edge, and the
+block keeps its 32 SRAMs and A0's channels. Inside the outlines the grade has its own
+partition netlist, synthesized from the same RTL against the HS constraints, and its own
+grid details, clock trees, placement and threshold mix. The top keeps A0's netlist,
+because its paths met 909 ps in A0's layout with 40 ps to spare. HS has its own sign-off
+configuration at each level and is built with B0's margins from its first placement:
+10 ps of hold uncertainty at FF on both clocks and 90 ps of maximum transition on every
+net. It needs no ECO revision of its own.
+
+A stage delivers its pixels in the same cycles as in A0, 144 cycles a pixel for 3x3
+layers of 16 channels, so HS delivers 10% more pixels a second.
+
+Timing
+~~~~~~
+
+A path has 909 ps less 30 ps of setup uncertainty, 879 ps. Derates and the SRAMs' extra
+10% are A0's. The SRAMs' clock to output of about 250 ps with derates now takes 29% of
+a cycle, and in A0's layout timed with the HS constraints the lane multipliers, the
+lane accumulators and the requantizer's multiply from the scale register missed by up
+to 59 ps. Synthesis against 909 ps and the layout's repair close them without an RTL
+change.
+
+Port budgets keep their share of the period. Each external delay is rounded up to the
+ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - external delay
+     - inside budget
+     - derivation
+   * - ``pix_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - 364 ps in (40%)
+     - 515 ps
+     - 909 - 364 - 30
+   * - ``wgt_tdata``, ``tvalid``, ``tlast``, ``tdest``, ``feat_tready``
+     - 455 ps in (50%)
+     - 424 ps
+     - 909 - 455 - 30
+   * - ``feat_tdata``, ``tvalid``, ``tlast``, ``tuser``, ``pix_tready``, ``wgt_tready``
+     - 500 ps out (55%)
+     - 379 ps
+     - 909 - 500 - 30
+   * - ``reg_*``
+     - 4.5 ns each way
+     - 5,470 ps
+     - 10,000 - 4,500 - 30
+
+Each crossing between the clock domains, and each path from a reset pin to its
+synchronizer, is bounded to 909 ps, one ``clk_core`` period. The scan ports get a fifth
+of their clock's period each way, as in A0: 182 ps in ``func``, where the chains carry
+no data, and 2,000 ps in ``shift``.
+
+Partition pin delays
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's side of a link keeps A0's 370 ps, because the clock to output at SS
+and the buffer to the pin, or the input buffer and setup, do not shrink with the period.
+The top's side gets what is left, 909 - 30 - 370 = 509 ps, as the maximum delay of every
+functional and scan pin at both corners. Minimum delays stay at 0. The 509 ps pays for
+the top's link register, its wire across a channel, and the skew between the registers
+on both sides. The link from stage 1 to stage 2 and the credits back run around the
+elbow, the longest wires between two link registers. In A0's layout timed with the HS
+constraints no elbow path came within 100 ps of failing, so the elbow link needs no
+budget of its own.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion windows keep A0's values, because they follow from the depth of the trees
+and the balance between the levels and not from the period, and because a drop-in must
+be clocked where A0 is. Every ``clk_core`` register and SRAM clock pin of both levels
+lies between 230 and 320 ps from the top's ``clk_core`` port at SS, early to late with
+derates. The partition's registers and SRAM clock pins lie between 120 and 180 ps from
+its own ``clk_core`` pin.
+
+The window of the partition pins follows from those two. A partition register is
+clocked at its pin's arrival plus the partition's own insertion, so every partition
+register falls inside the common window when the pins lie between 230 ps less the
+partition's earliest insertion and 320 ps less its latest. A0's table gave the pins
+110 to 140 ps, which is that bound for a partition that spans its whole 120 to 180 ps
+window. A0's partition spans 129 to 166 ps, so its pins may lie between 101 and 154 ps,
+and the measured 136 to 141 ps meet that. For HS the bound is computed in the same way
+from the HS partition's measured insertion, and the top's own check holds the four pins
+to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - sinks
+     - measured from
+     - window at SS, early to late
+   * - partition registers and SRAM clock pins
+     - partition ``clk_core`` pin
+     - 120 to 180 ps
+   * - every ``clk_core`` register and SRAM clock pin of both levels
+     - top ``clk_core`` port
+     - 230 to 320 ps
+   * - partition ``clk_core`` pins of the four copies
+     - top ``clk_core`` port
+     - 230 - earliest to 320 - latest partition insertion
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macro powers of the IR analysis scale with the clock: 1.65 mW per
+``fakeram7_128x64``, 3.85 mW per ``fakeram_256x128`` and 2.75 mW per
+``fakeram_256x64``. The workload runs at 909 ps. The limits stay at 1.0% for the
+partition and 2.0% for the top.
+
+The north and south rows of the partition have their rails on the die edge, where the
+grid can place no via between M2 and M5. A0 feeds each of those rails from a single via
+stack, so a row of port buffers that toggle every cycle drops most on that rail. HS
+fills the two edge rows with decap and filler cells before placement, so that no cell
+that draws current sits on a rail that takes no via. The rest of the grid is A0's.
+
+Cells and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT cells only. SLVT cells come from two sources, the clock
+tree buffers and the layout's timing repair, which swaps a cell to SLVT only on a path
+that fails at SS. The share stays at most 28% of each level's cells. Hold buffers stay
+under 8% of each level's cell area. Utilization has no target in HS, because the fixed
+outline lets it rise, and the run records give it for each level.
