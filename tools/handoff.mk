@@ -22,8 +22,10 @@ define handoff_views
 	ls -l $(handoff_root)/$(1)_$(2)
 endef
 
-.PHONY: handoff handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0
-handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0
+.PHONY: handoff handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
+        handoff-lfe_stage-hs handoff-lfe_top-hs
+handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
+         handoff-lfe_stage-hs handoff-lfe_top-hs
 
 handoff-lfe_stage-a0: lfe_stage-views
 	$(call handoff_views,lfe_stage,a0,$(lfe_stage_flow),$(lfe_stage_results)/6_final.odb,$(lfe_stage_results)/6_final.gds,$(ROOT)/constraints/lfe_stage.sdc,)
@@ -37,3 +39,10 @@ handoff-lfe_stage-b0: lfe_stage-b0
 
 handoff-lfe_top-b0: lfe_top-b0
 	$(call handoff_views,lfe_top,b0,$(lfe_top_b0_flow),$(lfe_top_b0_results)/6_final.odb,$(lfe_top_b0_results)/6_final.gds,$(ROOT)/constraints/lfe_top_b0.sdc,$(lfe_stage_b0_views)/lfe_stage_typical.lib)
+
+# HS views come from the HS layouts and constraints; the top's from its closing ECO
+handoff-lfe_stage-hs: lfe_stage_hs-views
+	$(call handoff_views,lfe_stage,hs,$(lfe_stage_hs_flow),$(lfe_stage_hs_results)/6_final.odb,$(lfe_stage_hs_results)/6_final.gds,$(ROOT)/constraints/lfe_stage_hs.sdc,)
+
+handoff-lfe_top-hs: lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco
+	$(call handoff_views,lfe_top,hs,$(lfe_top_hs_eco_flow),$(lfe_top_hs_eco_results)/6_final.odb,$(lfe_top_hs_eco_results)/6_final.gds,$(ROOT)/constraints/lfe_top_hs.sdc,$(lfe_stage_hs_views)/lfe_stage_typical.lib)
