@@ -17,7 +17,7 @@ include tools/handoff.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: help model bench early ci ci-function ci-layout ci-early signoff
+.PHONY: help model bench early ci ci-function ci-layout ci-early ci-hs signoff
 
 help:
 	@echo "make model      protocol models (not run in CI)"
@@ -52,7 +52,17 @@ ci-early: ci-layout synth-lfe_top
 	$(SIGNOFF) run signoff/lfe_stage.toml --early build/lfe_stage/placed.def
 	$(SIGNOFF) run signoff/lfe_top.toml --early build/lfe_top/synth/synth.v
 
-ci: tools-check ci-function ci-layout ci-early
+# speed grade HS shares A0's RTL, so CI checks what differs: its configurations, the
+# partition's bench at 909 ps, and its own partition netlist against the RTL
+ci-hs: build-folder synth-lfe_stage_hs lfe_stage_hs-equiv-synth
+	$(SIGNOFF) run signoff/lfe_stage_hs.toml --only lock,design,bench --out build/signoff/ci_lfe_stage_hs \
+	  > build/ci_hs_lfe_stage.log 2>&1 & stage=$$!; \
+	$(SIGNOFF) run signoff/lfe_top_hs.toml --only lock,design --out build/signoff/ci_lfe_top_hs \
+	  > build/ci_hs_lfe_top.log 2>&1 & top=$$!; \
+	status=0; wait $$stage || status=1; wait $$top || status=1; \
+	cat build/ci_hs_lfe_stage.log build/ci_hs_lfe_top.log; exit $$status
+
+ci: tools-check ci-function ci-layout ci-early ci-hs
 
 # Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases and speed
 # grade HS from the same RTL, the sign-off of each of the six, then the own checks of
