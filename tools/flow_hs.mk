@@ -162,3 +162,14 @@ $(lfe_top_hs_eco_results)/6_final.gds: $(lfe_top_hs_eco_results)/6_final.odb
 
 .PHONY: lfe_top_hs-eco
 lfe_top_hs-eco: $(lfe_top_hs_eco_results)/6_final.gds
+
+# pictures of the routed HS layouts
+.PHONY: lfe_stage_hs-image lfe_top_hs-picture
+lfe_stage_hs-image:
+	cd $(lfe_stage_hs_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="" IMAGE_DEF=6_final.def \
+	  IMAGE=$(ROOT)/build/lfe_stage_hs/routed.png $(OPENROAD_RUN) $(ROOT)/flow/scripts/image.tcl
+	convert $(ROOT)/build/lfe_stage_hs/routed.png -colors 16 $(ROOT)/build/lfe_stage_hs/routed.png
+
+lfe_top_hs-picture:
+	cd $(lfe_top_hs_eco_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_LEF=$(lfe_stage_hs_views)/lfe_stage.lef \
+	  IMAGE_DEF=$(lfe_top_hs_eco_results)/6_final.def IMAGE=$(ROOT)/build/lfe_top_hs/routed.png $(OPENROAD_RUN) $(ROOT)/flow/top/image.tcl
