@@ -140,7 +140,7 @@ lfe_top_hs_eco_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f 
 
 $(lfe_top_hs_eco_start)/6_final.odb: $(lfe_top_hs_results)/6_final.odb
 	mkdir -p $(@D)
-	cp $(addprefix $(lfe_top_hs_results)/6_final.,def spef v) $(@D)/
+	cp $(addprefix $(lfe_top_hs_results)/6_final.,def spef v sdc) $(@D)/
 	cp $< $@
 
 $(lfe_top_hs_eco_results)/6_final.odb: $(lfe_top_hs_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_hs.sdc
@@ -151,6 +151,7 @@ $(lfe_top_hs_eco_results)/6_final.odb: $(lfe_top_hs_eco_start)/6_final.odb $(ROO
 	  ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
 	  $(lfe_top_hs_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/b0.tcl" \
 	  > $(lfe_top_hs_eco_logs)/6_eco.log 2>&1 || (tail -30 $(lfe_top_hs_eco_logs)/6_eco.log; rm -f $@; false)
+	cp $(lfe_top_hs_eco_start)/6_final.sdc $(@D)/6_final.sdc
 	@grep '^eco ' $(lfe_top_hs_eco_logs)/6_eco.log
 	@last=$$(grep 'Number of violations' $(lfe_top_hs_eco_logs)/6_eco.log | tail -1); \
 	case "$$last" in *"violations = 0.") echo "lfe_top HS: routed without violations";; \
