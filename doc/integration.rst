@@ -257,6 +257,23 @@ measured figures do. The partition's worst node lies in its top row at the west 
 above the buffet SRAM column, beside the up-link input buffers. B0 only adds, resizes
 and moves cells, and its drop is computed the same way on the same grid.
 
+The partition's north and south rows have their rails on the die edge, where the grid
+has no via from M2 to M5, so each of those two rails is fed from a single via stack. The
+0.91% of A0 and B0 is the drop along the north rail to the up-link input buffers, with
+the activity of the partition's own testbench, which toggles every input in every cycle.
+An own analysis of the same layout by the same method, with the activity of the top's
+testbench at those inputs, read 0.30% on VDD and 0.44% on VSS, where the clock root
+buffer stands on the south rail. The A0 and B0
+figures therefore stand and are conservative for the chip, where the stage inputs come
+from registers. They carry no margin beyond the measured value, and the figure of the
+chip grid above should not be widened on the strength of that conservatism. HS keeps
+those two rows free of cells that draw current (see Speed grade HS).
+
+The macro power of the IR analysis of both levels is each SRAM's power from its Liberty
+view plus the specification's figure for that macro (Design specification, section Power
+grid and IR drop), so SRAM power is counted from both sources and the IR figures of
+every revision and grade are conservative.
+
 Routing over the block
 ----------------------
 
@@ -526,6 +543,110 @@ and a change from A0 to B0 needs new GDS, netlists, parasitics and timing views 
 
 Setup must still be met at SS after the ECO, at both levels.
 
+Speed grade HS
+--------------
+
+HS is the block at 1.1 GHz (909 ps) at the same SS corner, as a drop-in for A0 in the
+same chip floorplan (Design specification, section Speed grade HS). The outline, the LEF
+abstract's pins, the signal pins, the supply pins and the chip's connection to the M7
+straps are A0's, and the HS sign-off configuration of the top holds its outline, ports,
+pins and pin order to A0's DEF. The pin tables above therefore hold for HS. Inside the
+block, cells, clock trees and routing are HS's own, so HS needs its own GDS, netlist,
+parasitics and timing views, built by ``make handoff`` into ``build/handoff/lfe_top_hs``
+and ``build/handoff/lfe_stage_hs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - A0
+     - HS
+   * - ``clk_core`` period in ``func``
+     - 1.0 ns
+     - 909 ps
+   * - hold uncertainty on ``clk_core`` and ``clk_reg``
+     - 5 ps
+     - 10 ps
+   * - maximum transition, clock and other nets
+     - 90 ps and 120 ps
+     - 90 ps on every net
+   * - pixel inputs, external delay
+     - 400 ps
+     - 364 ps
+   * - weight inputs and ``feat_tready``, external delay
+     - 500 ps
+     - 455 ps
+   * - outputs of the three streams, external delay
+     - 550 ps
+     - 500 ps
+   * - register port, each way
+     - 4.5 ns
+     - 4.5 ns
+   * - crossings and reset paths, bound
+     - 1.0 ns
+     - 909 ps
+   * - scan ports in ``func``, each way
+     - 200 ps
+     - 182 ps
+
+The Liberty views of the HS top (SS, TT and FF) carry the HS layout's arcs at the block's
+pins. They are written without the driving cell of the constraints, as in A0, and the
+external delays above count from the mean clock arrival at the port registers.
+
+The table gives the clock arrival from the block's clock pin in HS, measured with ``make
+lfe_top_hs-timing STEP=6_final`` on the routed HS top before its closing ECO, which keeps
+the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 27 27
+
+   * - sinks
+     - count
+     - SS, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+   * - ``clk_core`` pins of the four partitions
+     - 4
+     - 132.3 / 133.7 / 135.1
+     - 88.6 / 90.9 / 93.1
+   * - ``clk_core`` registers of the top
+     - 2,981
+     - 262.4 / 275.0 / 287.5
+     - 170.3 / 180.3 / 192.6
+   * - of which pixel port registers
+     - 78
+     - 270.9 / 272.9 / 274.8
+     - 183.4 / 185.3 / 187.3
+   * - of which weight port registers
+     - 267
+     - 270.9 / 272.8 / 274.8
+     - 175.2 / 176.8 / 179.1
+   * - of which feature port registers
+     - 150
+     - 274.6 / 280.3 / 282.6
+     - 179.5 / 182.5 / 183.5
+   * - staging SRAM clock pins
+     - 4
+     - 271.0 / 282.5 / 292.2
+     - 174.4 / 185.1 / 194.6
+   * - ``clk_reg`` registers
+     - 270
+     - 66.3 / 67.8 / 69.1
+     - 40.0 / 42.3 / 44.0
+
+The top's ``clk_core`` registers come about 16 ps later than in A0 at SS, because the HS
+partition's own insertion is longer (133 to 172 ps against 129 to 166 ps), and the top
+balances its registers against the partition registers. A partner of the block's stream
+ports that is clocked at A0's arrival sees those 16 ps as skew, which the HS port budgets
+leave to integration as in A0.
+
+The workload's power rises with the clock, from 190.7 mW in A0 to 211.2 mW in HS for the
+whole block (45.4 mW of it in each partition), at the typical corner. The static drop of
+the partition falls from 0.91% to 0.33%, because HS keeps the partition's edge rows free
+of cells that draw current, and the top's rises from 1.33% to 1.48%. Together they use
+1.81% of the 3% requirement, which leaves 1.19% for the chip grid above the M7 pins.
+
 Estimates
 ---------
 
@@ -559,8 +680,8 @@ arrivals and use no SRAM timing arc.
 Hand-off views
 --------------
 
-Each level is delivered in each revision as the views listed in the README under
-Hand-off: the routed database, the GDS, the LEF abstract, Liberty views at SS, TT and FF,
+Each level is delivered in each revision (A0, B0) and in grade HS as the views listed
+in the README under Hand-off: the routed database, the GDS, the LEF abstract, Liberty views at SS, TT and FF,
 the netlist, SPEF at each extraction corner and the SDC of each mode (``func`` and
 ``shift``). The top's GDS holds the partitions' layout. The kit's SRAM macros have no
 layout, so the GDS of both levels holds them as empty cells. The top's Liberty views time

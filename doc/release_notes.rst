@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds speed grade HS, both levels at 1.1 GHz (909 ps) on A0's RTL, outline
+and pins, and keeps A0 and B0 as they are (Integration notes, section Speed grade HS).
+One ``make signoff`` from a clean checkout of commit e64a129 gave these sign-off
+verdicts. The release verdicts of ``signoff run --release`` are not yet run, so 1.1 is
+not yet released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - level
+     - revision
+     - sign-off verdict
+     - release verdict
+   * - ``lfe_stage``
+     - A0
+     - SIGNOFF PASS, 28 passed
+     - not run
+   * - ``lfe_top``
+     - A0
+     - SIGNOFF PASS, 29 passed
+     - not run
+   * - ``lfe_stage``
+     - B0
+     - SIGNOFF PASS, 29 passed
+     - not run
+   * - ``lfe_top``
+     - B0
+     - SIGNOFF PASS, 30 passed
+     - not run
+   * - ``lfe_stage``
+     - HS
+     - SIGNOFF PASS, 29 passed
+     - not run
+   * - ``lfe_top``
+     - HS
+     - SIGNOFF PASS, 30 passed
+     - not run
+
+Changes in 1.1:
+
+* The HS partition is synthesized against 909 ps, keeps its edge rows free of cells that
+  draw current (its IR drop falls to 0.33%), and aims its clock tree at 60 ps of slew over
+  smaller clusters.
+* The HS top keeps A0's netlist and pins and is closed by the ECO rounds of B0.
+* The partition pins' clock window is derived from the common window and the partition's
+  measured insertion (Design specification, section Speed grade HS).
+
 Release 1.0
 -----------
 

@@ -348,6 +348,28 @@ whose outline is recorded in Top outline.
      - 0
      - not recorded
      - 2,563.8
+   * - stage HS
+     - ``lfe_stage``
+     - speed grade HS at 909 ps, closing run at e64a129 (HS)
+     - GDS, sign-off
+     - +16.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - not recorded
+     - 2,904.7
+   * - top HS
+     - ``lfe_top``
+     - speed grade HS on the partition's HS views, after its closing ECO (HS)
+     - GDS, sign-off
+     - +40.9
+     - 0
+     - +8.1
+     - incremental
+     - 0
+     - not recorded
+     - 2,843.1
 
 Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
 synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the

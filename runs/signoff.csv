@@ -25,6 +25,19 @@ lfe_stage_b0,setup_slack_ns,0.039121
 lfe_stage_b0,synth_cells,14494
 lfe_stage_b0,timed_endpoints,13010
 lfe_stage_b0,wire_length_um,117773
+lfe_stage_hs,bench_cycles_per_pixel,144
+lfe_stage_hs,cell_area_um2,2904.74
+lfe_stage_hs,core_area_um2,12101.8
+lfe_stage_hs,die_area_um2,12254.9
+lfe_stage_hs,excepted_endpoints,0
+lfe_stage_hs,exceptions,2
+lfe_stage_hs,hold_slack_ns,0.011533
+lfe_stage_hs,period_ns,0.909
+lfe_stage_hs,power_mw,45.4256
+lfe_stage_hs,setup_slack_ns,0.015979
+lfe_stage_hs,synth_cells,15638
+lfe_stage_hs,timed_endpoints,13010
+lfe_stage_hs,wire_length_um,123148
 lfe_top,bench_cycles_per_pixel,144
 lfe_top,cell_area_um2,2492.12
 lfe_top,core_area_um2,171258
@@ -53,3 +66,17 @@ lfe_top_b0,setup_slack_ns,0.119788
 lfe_top_b0,synth_cells,10361
 lfe_top_b0,timed_endpoints,16036
 lfe_top_b0,wire_length_um,272945
+lfe_top_hs,bench_cycles_per_pixel,144
+lfe_top_hs,cell_area_um2,2843.1
+lfe_top_hs,core_area_um2,171258
+lfe_top_hs,die_area_um2,173093
+lfe_top_hs,excepted_endpoints,908
+lfe_top_hs,exceptions,10
+lfe_top_hs,hold_slack_ns,0.008114
+lfe_top_hs,max_delays_ns,0.909
+lfe_top_hs,period_ns,0.909
+lfe_top_hs,power_mw,211.159
+lfe_top_hs,setup_slack_ns,0.040888
+lfe_top_hs,synth_cells,10361
+lfe_top_hs,timed_endpoints,16036
+lfe_top_hs,wire_length_um,273369
