@@ -7,8 +7,8 @@ Release 1.1
 Release 1.1 adds speed grade HS, both levels at 1.1 GHz (909 ps) on A0's RTL, outline
 and pins, and keeps A0 and B0 as they are (Integration notes, section Speed grade HS).
 One ``make signoff`` from a clean checkout of commit e64a129 gave these sign-off
-verdicts. The release verdicts of ``signoff run --release`` are not yet run, so 1.1 is
-not yet released.
+verdicts. ``signoff run --release`` has been run on ``lfe_stage_hs`` alone at the same
+build, so 1.1 is not yet released.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ not yet released.
    * - ``lfe_stage``
      - HS
      - SIGNOFF PASS, 29 passed
-     - not run
+     - SIGNOFF PASS, 30 passed
    * - ``lfe_top``
      - HS
      - SIGNOFF PASS, 30 passed

@@ -264,7 +264,8 @@ HS top, which could not load the ECO database because the ECO writes no constrai
 column of the class tables comes from ``make hs-timing-report`` on the same build after
 that change. The other three class reports ran in the closing run.
 
-``signoff run --release`` has not yet been run on the six configurations at this build.
+``signoff run --release`` was run on ``lfe_stage_hs`` at this build (SIGNOFF PASS, 30
+passed) and not yet on the other five configurations.
 
 No own report of the worst transition was run for HS, so the transition row gives
 sign-off's verdict only. The partition pins' window rests on the partition's insertion
