@@ -165,8 +165,8 @@ $(lfe_top_hs_eco_results)/6_final.gds: $(lfe_top_hs_eco_results)/6_final.odb
 lfe_top_hs-eco: $(lfe_top_hs_eco_results)/6_final.gds
 
 # pictures of the routed HS layouts
-.PHONY: lfe_stage_hs-image lfe_top_hs-picture
-lfe_stage_hs-image:
+.PHONY: lfe_stage_hs-route-image lfe_top_hs-picture
+lfe_stage_hs-route-image:
 	cd $(lfe_stage_hs_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="" IMAGE_DEF=6_final.def \
 	  IMAGE=$(ROOT)/build/lfe_stage_hs/routed.png $(OPENROAD_RUN) $(ROOT)/flow/scripts/image.tcl
 	convert $(ROOT)/build/lfe_stage_hs/routed.png -colors 16 $(ROOT)/build/lfe_stage_hs/routed.png
