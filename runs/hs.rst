@@ -245,7 +245,7 @@ the top's own +40.9 ps, because the worst flat path runs inside a partition, whe
 partition's sign-off reads +16.0 ps. Flat hold at FF with 10 ps of uncertainty is
 +8.1 ps, against +0.1 ps in A0 at 5 ps.
 
-HS layouts of the partition (``make lfe_stage_hs-image``) and the top (``make
+HS layouts of the partition (``make lfe_stage_hs-route-image``) and the top (``make
 lfe_top_hs-picture``):
 
 .. image:: hs_stage_final.png
