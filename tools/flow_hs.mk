@@ -121,6 +121,19 @@ hs-timing-report:
 	@$(call hs_grade_run,lfe_top,$(lfe_top_flow),a0)
 	@$(call hs_grade_run,lfe_top,$(lfe_top_hs_eco_flow),hs)
 
+# slack and worst transition of the routed HS layouts of both levels against the HS
+# constraints, in each mode, from the flow's extraction (the report script of B0)
+# $(1) level, $(2) results folder, $(3) flow command, $(4) mode
+hs_report_run = REPORT_NAME="$(1) HS" REPORT_LAYOUT=$(2)/6_final.odb REPORT_SPEF=$(2)/6_final.spef \
+	REPORT_SDC=$(ROOT)/constraints/$(1)_hs.sdc LFE_MODE=$(4) $(3) command \
+	OR_ARGS="-exit $(ROOT)/flow/eco/b0_report.tcl" 2>&1 | grep -E '^(report|Error)'
+
+.PHONY: hs-report
+hs-report:
+	@$(foreach mode,func shift, \
+	  $(call hs_report_run,lfe_stage,$(lfe_stage_hs_results),$(lfe_stage_hs_flow),$(mode)); \
+	  $(call hs_report_run,lfe_top,$(lfe_top_hs_eco_results),$(lfe_top_hs_eco_flow),$(mode));)
+
 # closing ECO of the top
 # Loads at the end of wires over the partitions read up to 92 ps at sign-off after the
 # flow's own repairs, against the 90 ps limit, so the routed top gets the rounds of the
