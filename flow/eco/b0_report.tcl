@@ -1,4 +1,4 @@
-# one mode (LFE_MODE) of one layout, against the B0 constraints
+# one mode (LFE_MODE) of one layout, against the constraints in REPORT_SDC
 define_corners slow fast
 foreach corner {slow fast} {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
