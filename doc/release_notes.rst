@@ -6,9 +6,17 @@ Release 1.1
 
 Release 1.1 adds speed grade HS, both levels at 1.1 GHz (909 ps) on A0's RTL, outline
 and pins, and keeps A0 and B0 as they are (Integration notes, section Speed grade HS).
-One ``make signoff`` from a clean checkout of commit e64a129 gave these sign-off
-verdicts. ``signoff run --release`` has been run on ``lfe_stage_hs`` alone at the same
-build, so 1.1 is not yet released.
+One ``make signoff`` from a clean checkout of commit e64a129 (133 minutes of wall time)
+built A0, B0 and HS from the sources and gave the sign-off verdicts below, whose figures
+are recorded in ``runs/signoff.csv`` (``runs/hs.rst``). The machine of that run was then
+replaced and its build lost, so the release verdicts come from a second ``make signoff``
+from a clean checkout of commit 18be4b8, with ``SIGNOFF_FLAGS=--release`` (build/ a fresh
+link, 138 minutes of wall time). 18be4b8 differs from e64a129 only in run records,
+documents and the rule that keeps the HS top's constraints beside its ECO database. That
+run built all six configurations from the sources again and ran ``signoff run --release``
+on each, whose record check holds the run's main figures to ``runs/signoff.csv``; each
+figure of the record came out equal to the closing run's at the record's precision. It
+then ran the own checks of every revision and grade (all passed, and each failed its recorded bad input).
 
 .. list-table::
    :header-rows: 1
@@ -16,24 +24,24 @@ build, so 1.1 is not yet released.
 
    * - level
      - revision
-     - sign-off verdict
-     - release verdict
+     - sign-off verdict, e64a129
+     - release verdict, 18be4b8
    * - ``lfe_stage``
      - A0
      - SIGNOFF PASS, 28 passed
-     - not run
+     - SIGNOFF PASS, 29 passed
    * - ``lfe_top``
      - A0
      - SIGNOFF PASS, 29 passed
-     - not run
+     - SIGNOFF PASS, 30 passed
    * - ``lfe_stage``
      - B0
      - SIGNOFF PASS, 29 passed
-     - not run
+     - SIGNOFF PASS, 30 passed
    * - ``lfe_top``
      - B0
      - SIGNOFF PASS, 30 passed
-     - not run
+     - SIGNOFF PASS, 31 passed
    * - ``lfe_stage``
      - HS
      - SIGNOFF PASS, 29 passed
@@ -41,7 +49,7 @@ build, so 1.1 is not yet released.
    * - ``lfe_top``
      - HS
      - SIGNOFF PASS, 30 passed
-     - not run
+     - SIGNOFF PASS, 31 passed
 
 Changes in 1.1:
 
@@ -50,7 +58,18 @@ Changes in 1.1:
   smaller clusters.
 * The HS top keeps A0's netlist and pins and is closed by the ECO rounds of B0.
 * The partition pins' clock window is derived from the common window and the partition's
-  measured insertion (Design specification, section Speed grade HS).
+  measured insertion (Design specification, section Speed grade HS). A0's pins, clocked
+  at 136.4 to 141.1 ps, meet the window derived so for A0's partition (101 to 154 ps),
+  which settles the limitation of release 1.0 that they lay 1.1 ps past 110 to 140 ps.
+* The partition's IR drop of 0.91% in A0 and B0 comes from its north and south rails,
+  which lie on the die edge and keep one via stack each; HS fills those rows with decap
+  and filler (Integration notes, section IR drop).
+
+``signoff/pending`` is empty, so no sign-off item is open in any level, revision or grade.
+The limitations of release 1.0 stand for 1.1 and for HS, except the partition pins'
+window, settled above: requantizer-bound layers take C_out + 6 cycles a pixel, SRAM
+figures rest on typical-only views, and the IR-drop share of the chip grid above the
+block has to be agreed with chip integration.
 
 Release 1.0
 -----------

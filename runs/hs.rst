@@ -210,7 +210,7 @@ Setup and hold are sign-off's worst over both modes, hold at 10 ps of uncertaint
    * - utilization (own, report)
      - none
      - 53.9% of the core
-     - 11.0% of the rows
+     - 11.2% of the rows
    * - channels (own)
      - at most 12 um
      -
@@ -265,9 +265,29 @@ column of the class tables comes from ``make hs-timing-report`` on the same buil
 that change. The other three class reports ran in the closing run.
 
 ``signoff run --release`` was run on ``lfe_stage_hs`` at this build (SIGNOFF PASS, 30
-passed) and not yet on the other five configurations.
+passed). The machine was then replaced and the build lost before the other five release
+runs. The release verdicts therefore come from a second ``make signoff`` from a clean
+checkout of commit 18be4b8 with ``SIGNOFF_FLAGS=--release`` (138 minutes of wall time),
+which rebuilt all six configurations from the sources: SIGNOFF PASS for each, with 29,
+30, 30, 31, 30 and 31 checks passed (``lfe_stage``, ``lfe_top``, ``lfe_stage_b0``,
+``lfe_top_b0``, ``lfe_stage_hs``, ``lfe_top_hs``), and every own check passed and failed
+its bad input. Its record check held the main figures to ``runs/signoff.csv``, and all 81
+recorded figures came out equal at the record's precision. The earlier version of this
+record gave the top's utilization as 11.0% of its rows; the own report of the release
+run reads 11.2%, and the table now gives that figure.
 
-No own report of the worst transition was run for HS, so the transition row gives
-sign-off's verdict only. The partition pins' window rests on the partition's insertion
+The own report of the worst transition, ``make hs-report``, was added after the closing
+run and run on the release run's build. It reads, in both modes, 55.5 ps on clock pins
+and 66.7 ps elsewhere in the partition, and 63.4 and 74.5 ps at the top, with no pin
+over the limit, from the flow's extraction.
+
+::
+
+  report lfe_stage HS func: worst clock transition 55.5 ps at u_requant.value_low[10]$_DFF_P_/CLK
+  report lfe_stage HS func: worst other transition 66.7 ps at rebuffer1603/A
+  report lfe_top HS func: worst clock transition 63.4 ps at u_weight_loader.head_data[21]$_DFFE_PP_/CLK
+  report lfe_top HS func: worst other transition 74.5 ps at sram_clock_buffer_3/Y
+
+The partition pins' window rests on the partition's insertion
 measured in this build, so a change of the partition's tree needs the window derived
 again.
