@@ -41,15 +41,25 @@ lfe_stage_hs-final: lfe_stage_hs-route
 	ln -sf $(lfe_stage_hs_results)/6_final.v $(lfe_stage_hs_pnr)/final.v
 
 # abstract and timing views, one corner a session
+# The views are written afresh each time and replace the kept ones only where their
+# content differs, so that the HS top, laid out on them, is not laid out again when they
+# come out the same (make handoff did so before).
 lfe_stage_hs_views = $(ROOT)/build/lfe_stage_hs/views
 lfe_stage_hs-views: lfe_stage_hs-final
-	mkdir -p $(lfe_stage_hs_views)
+	rm -rf $(lfe_stage_hs_views)/new && mkdir -p $(lfe_stage_hs_views)/new
 	for corner in slow typical fast; do \
-	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_hs_views) $(lfe_stage_hs_flow) command \
+	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_hs_views)/new $(lfe_stage_hs_flow) command \
 	    OR_ARGS="-exit $(ROOT)/flow/scripts/views.tcl" > $(lfe_stage_hs_logs)/6_9_views_$$corner.log 2>&1 \
 	    || { tail -20 $(lfe_stage_hs_logs)/6_9_views_$$corner.log; exit 1; }; \
 	done
-	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_hs_views)/lfe_stage.lef
+	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_hs_views)/new/lfe_stage.lef
+	for view in lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib; do \
+	  test -s $(lfe_stage_hs_views)/new/$$view || { echo "lfe_stage HS: no $$view written"; exit 1; }; \
+	  cmp -s $(lfe_stage_hs_views)/new/$$view $(lfe_stage_hs_views)/$$view \
+	    && echo "lfe_stage HS: $$view unchanged" \
+	    || cp $(lfe_stage_hs_views)/new/$$view $(lfe_stage_hs_views)/$$view; \
+	done
+	rm -rf $(lfe_stage_hs_views)/new
 	ls -l $(lfe_stage_hs_views)
 
 .PHONY: lfe_stage_hs-route-report
