@@ -1,3 +1,7 @@
+# The synthesis script finds the kit's libraries under the flow's platform folder, so the
+# flow's home is passed on even where the environment does not set it.
+export FLOW_HOME ?= /opt/orfs/flow
+
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 0-3
 SYNTH_VT ?= RVT LVT
