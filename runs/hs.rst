@@ -288,6 +288,14 @@ over the limit, from the flow's extraction.
   report lfe_top HS func: worst clock transition 63.4 ps at u_weight_loader.head_data[21]$_DFFE_PP_/CLK
   report lfe_top HS func: worst other transition 74.5 ps at sram_clock_buffer_3/Y
 
+``make handoff-lfe_stage-hs handoff-lfe_top-hs`` ran on the release run's build at 18be4b8
+and wrote every view of both levels (database, GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF at each corner, SDC of each mode). That run laid the HS top out again from
+its floorplan, with the same ECO figures, because rewriting the partition's views gave
+them new dates. Commit 8b287af keeps their dates where their content is unchanged, and
+a second run found all four views unchanged and built both sets in 3 minutes without
+touching a layout. The A0 and B0 hand-off sets were not built again in this session.
+
 The partition pins' window rests on the partition's insertion
 measured in this build, so a change of the partition's tree needs the window derived
 again.
