@@ -47,3 +47,15 @@ lfe_stage_hs-eqcheck-synth: build/lfe_stage_hs/synth/synth.v
 	  -folder $(eqcheck_root)/build/lfe_stage_hs/eqcheck/synth
 
 lfe_stage_hs-equiv-synth: lfe_stage_hs-eqcheck-synth
+
+# revision C0: the partition synthesized from the RTL with the clock gates of LFE_C0
+eqcheck_stage_c0 = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/equiv.tcl -design $(eqcheck_root)/designs/lfe_stage_c0.json \
+                     -hints $(eqcheck_root)/build/lfe_stage_c0/synth/stages \
+                     -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
+
+.PHONY: lfe_stage_c0-eqcheck-synth lfe_stage_c0-equiv-synth
+lfe_stage_c0-eqcheck-synth: build/lfe_stage_c0/synth/synth.v
+	$(eqcheck_stage_c0) -netlist $(eqcheck_root)/build/lfe_stage_c0/synth/synth.v \
+	  -folder $(eqcheck_root)/build/lfe_stage_c0/eqcheck/synth
+
+lfe_stage_c0-equiv-synth: lfe_stage_c0-eqcheck-synth

@@ -143,6 +143,11 @@ foreach library $libraries {
 if {[dict get $options -scan]} {
   lappend command --remove-port scan_out
 }
+if {[dict exists $design defines]} {
+  foreach name [dict get $design defines] {
+    lappend command -D $name
+  }
+}
 if {[catch {exec {*}$command {*}$sources >& $folder/ref.log} message]} {
   puts stderr "equiv.tcl: the reference was not written: $message"
   exit 5

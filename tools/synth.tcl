@@ -67,10 +67,17 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # design
+# A revision's structure is chosen by the defines of its design description (SYNTH_DEFINES).
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name=1
+    }
+}
 if {$top eq "lfe_top"} {
-    read_rtl -top lfe_top -blackbox lfe_stage {*}$sources
+    read_rtl -top lfe_top -blackbox lfe_stage {*}$defines {*}$sources
 } else {
-    read_rtl -top lfe_stage {*}$sources
+    read_rtl -top lfe_stage {*}$defines {*}$sources
 }
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -1,0 +1,124 @@
+# Revision C0 of both levels, through the same flow as A0 with the configurations in
+# flow/lfe_stage_c0 and flow/lfe_top_c0. tools/flow.mk and tools/flow_top.mk must be
+# included first. Each level has its own netlist, synthesized from the RTL with the clock
+# gates of LFE_C0, and the top is laid out on the partition's C0 views.
+
+# partition
+lfe_stage_c0_netlist = build/lfe_stage_c0/synth/synth.v
+lfe_stage_c0_1_synth = $(ROOT)/flow/lfe_stage_c0/config.mk $(lfe_stage_1_synth)
+lfe_stage_c0_2_1_floorplan = $(ROOT)/flow/scripts/clock_gates_c0.tcl $(ROOT)/flow/scripts/pins.tcl \
+                             $(ROOT)/flow/scripts/scan_swap.tcl
+lfe_stage_c0_2_2_floorplan_macro = $(lfe_stage_2_2_floorplan_macro)
+lfe_stage_c0_2_4_floorplan_pdn = $(ROOT)/flow/scripts/pdn_hs.tcl $(ROOT)/flow/scripts/pdn.tcl
+lfe_stage_c0_3_3_place_gp = $(lfe_stage_3_3_place_gp)
+lfe_stage_c0_3_5_place_dp = $(lfe_stage_3_5_place_dp)
+lfe_stage_c0_restarts = $(lfe_stage_restarts) 2_4_floorplan_pdn
+
+$(eval $(call pnr_level,lfe_stage_c0))
+
+lfe_stage_c0_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 60 -sink_clustering_max_diameter 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+
+lfe_stage_c0_4_1_cts = $(ROOT)/flow/scripts/cts_prepare_c0.tcl $(ROOT)/flow/scripts/cts_finish_c0.tcl \
+                       $(ROOT)/flow/scripts/clock_tree_c0.tcl
+$(eval $(call pnr_restart,lfe_stage_c0,4_1_cts))
+
+.PHONY: lfe_stage_c0-cts lfe_stage_c0-grt lfe_stage_c0-route lfe_stage_c0-final lfe_stage_c0-views
+lfe_stage_c0-cts: lfe_stage_c0-place $(lfe_stage_c0_pnr)/stamps/4_1_cts
+	$(lfe_stage_c0_flow) cts
+
+lfe_stage_c0-grt: lfe_stage_c0-cts
+	$(lfe_stage_c0_flow) grt
+
+lfe_stage_c0-route: lfe_stage_c0-grt
+	$(lfe_stage_c0_flow) route
+
+lfe_stage_c0-final: lfe_stage_c0-route
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_c0_logs)/5_2_route.log
+	$(lfe_stage_c0_flow) finish
+	ln -sf $(lfe_stage_c0_results)/6_final.def $(lfe_stage_c0_pnr)/final.def
+	ln -sf $(lfe_stage_c0_results)/6_final.gds $(lfe_stage_c0_pnr)/final.gds
+	ln -sf $(lfe_stage_c0_results)/6_final.v $(lfe_stage_c0_pnr)/final.v
+
+# abstract and timing views, one corner a session, kept where their content is unchanged
+lfe_stage_c0_views = $(ROOT)/build/lfe_stage_c0/views
+lfe_stage_c0-views: lfe_stage_c0-final
+	rm -rf $(lfe_stage_c0_views)/new && mkdir -p $(lfe_stage_c0_views)/new
+	for corner in slow typical fast; do \
+	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_c0_views)/new $(lfe_stage_c0_flow) command \
+	    OR_ARGS="-exit $(ROOT)/flow/scripts/views.tcl" > $(lfe_stage_c0_logs)/6_9_views_$$corner.log 2>&1 \
+	    || { tail -20 $(lfe_stage_c0_logs)/6_9_views_$$corner.log; exit 1; }; \
+	done
+	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_c0_views)/new/lfe_stage.lef
+	for view in lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib; do \
+	  test -s $(lfe_stage_c0_views)/new/$$view || { echo "lfe_stage C0: no $$view written"; exit 1; }; \
+	  cmp -s $(lfe_stage_c0_views)/new/$$view $(lfe_stage_c0_views)/$$view \
+	    && echo "lfe_stage C0: $$view unchanged" \
+	    || cp $(lfe_stage_c0_views)/new/$$view $(lfe_stage_c0_views)/$$view; \
+	done
+	rm -rf $(lfe_stage_c0_views)/new
+	ls -l $(lfe_stage_c0_views)
+
+.PHONY: lfe_stage_c0-route-report lfe_stage_c0-route-image
+lfe_stage_c0-route-report:
+	$(lfe_stage_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/scripts/report_route.tcl" > $(lfe_stage_c0_logs)/6_8_report.log 2>&1
+	@grep -E '^(worst slack|tns|core|cells|utilization|slvt|hold cells|clock)' $(lfe_stage_c0_logs)/6_8_report.log
+
+lfe_stage_c0-route-image:
+	cd $(lfe_stage_c0_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="" IMAGE_DEF=6_final.def \
+	  IMAGE=$(ROOT)/build/lfe_stage_c0/routed.png $(OPENROAD_RUN) $(ROOT)/flow/scripts/image.tcl
+	convert $(ROOT)/build/lfe_stage_c0/routed.png -colors 16 $(ROOT)/build/lfe_stage_c0/routed.png
+
+# top, on the partition's C0 views
+lfe_top_c0_netlist = $(ROOT)/build/lfe_top_c0/synth/synth.v
+lfe_top_c0_1_synth = $(ROOT)/flow/lfe_top_c0/config.mk $(lfe_top_1_synth)
+lfe_top_c0_2_1_floorplan = $(ROOT)/flow/lfe_top_c0/config.mk $(lfe_top_2_1_floorplan)
+lfe_top_c0_2_2_floorplan_macro = $(lfe_top_2_2_floorplan_macro)
+lfe_top_c0_2_4_floorplan_pdn = $(lfe_top_2_4_floorplan_pdn)
+lfe_top_c0_3_2_place_iop = $(lfe_top_3_2_place_iop) $(ROOT)/flow/top/pins_hs.tcl $(lfe_top_results)/3_2_place_iop.tcl
+lfe_top_c0_3_3_place_gp = $(lfe_top_3_3_place_gp)
+lfe_top_c0_3_5_place_dp = $(lfe_top_3_5_place_dp)
+lfe_top_c0_restarts = $(lfe_top_restarts)
+
+$(eval $(call pnr_level,lfe_top_c0))
+
+lfe_top_c0_stage_views = $(addprefix $(lfe_stage_c0_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
+lfe_top_c0_flow += STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_c0_views)/lfe_stage_slow.lib \
+                   STAGE_FAST_LIB=$(lfe_stage_c0_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_c0_results)/6_final.gds \
+                   CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
+
+$(lfe_top_c0_pnr)/stamps/2_1_floorplan: $(lfe_top_c0_stage_views)
+
+lfe_top_c0_4_1_cts = $(ROOT)/flow/top/cts_prepare_c0.tcl $(ROOT)/flow/top/cts_finish_c0.tcl \
+                     $(ROOT)/flow/scripts/clock_tree_c0.tcl
+lfe_top_c0_5_1_grt = $(ROOT)/flow/top/grt_finish.tcl
+$(eval $(call pnr_restart,lfe_top_c0,4_1_cts))
+$(eval $(call pnr_restart,lfe_top_c0,5_1_grt))
+
+.PHONY: lfe_top_c0-cts lfe_top_c0-grt lfe_top_c0-route lfe_top_c0-final lfe_top_c0-timing
+lfe_top_c0-cts: lfe_top_c0-place $(lfe_top_c0_pnr)/stamps/4_1_cts $(lfe_top_c0_pnr)/stamps/5_1_grt
+	$(lfe_top_c0_flow) cts
+
+lfe_top_c0-grt: lfe_top_c0-cts
+	$(lfe_top_c0_flow) grt
+
+lfe_top_c0-route: lfe_top_c0-grt
+	$(lfe_top_c0_flow) route
+
+lfe_top_c0-final: lfe_top_c0-route
+	test -f $(lfe_stage_c0_results)/6_final.gds || (echo "lfe_top_c0: the partition has no C0 GDS"; false)
+	$(lfe_top_c0_flow) finish
+	ln -sf $(lfe_top_c0_results)/6_final.def $(lfe_top_c0_pnr)/final.def
+	ln -sf $(lfe_top_c0_results)/6_final.gds $(lfe_top_c0_pnr)/final.gds
+	ln -sf $(lfe_top_c0_results)/6_final.v $(lfe_top_c0_pnr)/final.v
+
+lfe_top_c0-timing:
+	$(lfe_top_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/top/report_clock.tcl" REPORT_DB=$(STEP).odb REPORT_SDC=$(STEP).sdc \
+	  $(if $(filter 5_1_grt,$(STEP)),REPORT_GLOBAL_ROUTE=1) \
+	  $(if $(filter 6_final,$(STEP)),REPORT_SPEF=$(lfe_top_c0_results)/6_final.spef) > $(lfe_top_c0_logs)/timing_$(STEP).log 2>&1 \
+	  || (tail -20 $(lfe_top_c0_logs)/timing_$(STEP).log; false)
+	grep -E '^(worst slack|tns|cells|clock arrival|  [a-z])' $(lfe_top_c0_logs)/timing_$(STEP).log
+
+.PHONY: lfe_top_c0-picture
+lfe_top_c0-picture:
+	cd $(lfe_top_c0_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef \
+	  IMAGE_DEF=$(lfe_top_c0_results)/6_final.def IMAGE=$(ROOT)/build/lfe_top_c0/routed.png $(OPENROAD_RUN) $(ROOT)/flow/top/image.tcl
