@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/flow_hs.mk
+include tools/flow_c0.mk
 include tools/equiv.mk
 include tools/tools.mk
 include tools/checks.mk

@@ -12,7 +12,7 @@ proc driver_of {net} {
     return NULL
 }
 
-# clock port behind a clock pin, through buffers and inverters
+# clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -23,10 +23,14 @@ proc clock_port {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
             return ""
         }
-        set net [[$inst findITerm A] getNet]
     }
     return ""
 }
