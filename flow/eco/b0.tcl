@@ -6,8 +6,9 @@ foreach corner {slow fast} {
     }
 }
 
-# A0 routed layout
-# A DEF is read with the LEFs of the flow, whose partition abstract is then that of B0.
+# routed layout at the start
+# A DEF is read with the LEFs of the flow, whose partition abstract is then the one that
+# the ECO is made for.
 if {[file extension $::env(ECO_START)] eq ".def"} {
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
         read_lef $lef
@@ -22,7 +23,7 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # hard placement blockages
-# The top's notch strip and bottom band bar placement in A0, so that repair buffers stay
+# The top's notch strip and bottom band bar placement in the flow, so that repair buffers stay
 # out of them. The ECO's buffers at the stage pins there would then be legalized up to
 # 40 um away, beyond the wires they split, so the bars are lifted for the ECO.
 foreach blockage [$block getBlockages] {
@@ -31,14 +32,14 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# parasitics of the A0 extraction, read before the constraints because the port budgets
+# parasitics of the start's extraction, read before the constraints because the port budgets
 # count from the registers' clock arrival
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# B0 constraints after the tree
-# scan_en is left free, as in the A0 flow, so that one repair covers the shift paths into
+# the ECO's constraints after the tree
+# scan_en is left free, as in the flow, so that one repair covers the shift paths into
 # SI as well as the functional ones.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -89,7 +90,7 @@ foreach inst $tree_cells {
 }
 puts "eco clock tree: [llength $tree_cells] cells kept"
 
-# A0 state
+# state at the start
 # Each instance's master and place, and each net's pins, tell later which cells were
 # added, resized or moved and which wires must be routed again.
 proc state_of {inst} {
@@ -114,11 +115,11 @@ proc nets_now {block} {
     }
     return $nets
 }
-set a0_cells [cells_now $block]
+set start_cells [cells_now $block]
 set rerouted [dict create]
 
 # nets at the pins of blocks with a new abstract
-# The partition's B0 routing moved some of its M5 wire, which the abstract counts into its
+# A partition's new routing can move some of its M5 wire, which the abstract counts into its
 # pins and obstructions, so the first round routes the top's nets at its pins again. The
 # clock nets keep their wires: the partition's clock pin has no wire of its own in the abstract.
 set forced_nets [dict create]
@@ -137,7 +138,7 @@ if {[info exists ::env(ECO_NEW_ABSTRACTS)]} {
     puts "eco: [dict size $forced_nets] nets at the pins of $::env(ECO_NEW_ABSTRACTS) to route again"
 }
 set hold_margin $::env(ECO_HOLD_MARGIN)
-report_state A0
+report_state start
 
 proc center_of {inst} {
     set box [$inst getBBox]
@@ -369,14 +370,14 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP)} $master]} {
         continue
     }
-    if {![dict exists $a0_cells $name]} {
+    if {![dict exists $start_cells $name]} {
         incr added
         if {[string match hold* $name]} {
             incr hold_cells
         }
         continue
     }
-    lassign [dict get $a0_cells $name] before_master before_location
+    lassign [dict get $start_cells $name] before_master before_location
     if {$before_master ne $master} {
         incr resized
     } elseif {$before_location ne [$inst getLocation]} {
@@ -387,9 +388,9 @@ puts "eco cells: $added added ($hold_cells for hold), $resized resized, $moved m
 report_check_types -max_slew -max_count 3 -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
-report_state B0
+report_state result
 
-# B0 database, DEF and netlist
+# database, DEF and netlist of the result
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 set physical {}
