@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/checks_hs.mk
+include tools/checks_c0.mk
 include tools/handoff.mk
 
 SIGNOFF ?= signoff

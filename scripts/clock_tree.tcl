@@ -80,6 +80,43 @@ foreach clock [all_clocks] {
   }
 }
 
+# SRAM clock pins, held to their level's window where asked (SRAM_CLOCK_PINS=1), because
+# a clock gate in front of each SRAM puts the pins on nets of their own
+if {$corner eq "SS" && [info exists ::env(SRAM_CLOCK_PINS)] && $::env(SRAM_CLOCK_PINS)} {
+  lassign [dict get $windows $level clk_core] low high
+  set arrivals {}
+  set pins 0
+  foreach inst [get_cells -filter "ref_name =~ fakeram*" *] {
+    set pin [get_pins [get_full_name $inst]/clk]
+    incr pins
+    sta::redirect_string_begin
+    report_arrival -digits 2 $pin
+    set text [sta::redirect_string_end]
+    set head "(clk_core ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      puts "FAIL clock tree $level SRAM clock pins at $corner: no arrival at [get_full_name $pin]"
+      incr faults
+      continue
+    }
+    lappend arrivals $early $late
+  }
+  incr judged
+  if {$pins == 0 || [llength $arrivals] != 2 * $pins} {
+    puts "FAIL clock tree $level SRAM clock pins at $corner: [expr {[llength $arrivals] / 2}] of $pins pins timed"
+    incr faults
+  } else {
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set verdict [expr {$earliest >= $low && $latest <= $high ? "PASS" : "FAIL"}]
+    puts [format "%s clock tree %s SRAM clock pins at %s: %d pins, %.1f to %.1f ps (window %s to %s ps)" \
+      $verdict $level $corner $pins $earliest $latest $low $high]
+    if {$verdict eq "FAIL"} {
+      incr faults
+    }
+  }
+}
+
 # partition clock pins at the top, where a grade gives them a window (STAGE_PIN_WINDOW)
 if {$level eq "lfe_top" && $corner eq "SS" && [info exists ::env(STAGE_PIN_WINDOW)]} {
   lassign $::env(STAGE_PIN_WINDOW) low high

@@ -56,17 +56,20 @@ def read_netlist(path, top):
         fail(f"{path} has no module {top}")
     outputs = {}
     loads = {}
+    names = set()
     for master, instance, pins in INSTANCE.findall(match.group(1)):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
         instance = instance.strip().lstrip("\\")
+        if not PHYSICAL.match(master):
+            names.add(instance)
         for pin, net in CONNECTION.findall(pins):
             net = net.strip().lstrip("\\")
             if pin in OUTPUT_PINS:
                 outputs.setdefault(instance, []).append(net)
             else:
                 loads.setdefault(net, []).append(instance)
-    return outputs, loads
+    return outputs, loads, names
 
 
 def block_by_fanout(instance, outputs, loads, known, limit=2000):
@@ -102,13 +105,16 @@ parser.add_argument("--run", required=True, help="the sign-off run's folder")
 parser.add_argument("--top", required=True)
 parser.add_argument("--stage", default="lfe_stage", help="master name of a hardened partition")
 parser.add_argument("--name", help="label of the run in the tables")
+parser.add_argument("--against", help="an earlier run's folder, whose logic power this run must cut")
+parser.add_argument("--cut", type=float, default=10.0, help="the least cut of logic power, in percent")
 arguments = parser.parse_args()
 
 report_path = os.path.join(arguments.run, "report.json")
 instances_path = os.path.join(arguments.run, "power", "instances.tsv")
 netlist_path = os.path.join(arguments.run, "layout", "final.v")
-for path in (report_path, instances_path, netlist_path):
-    if not os.path.isfile(path):
+earlier_path = os.path.join(arguments.against, "report.json") if arguments.against else None
+for path in (report_path, instances_path, netlist_path, earlier_path):
+    if path and not os.path.isfile(path):
         fail(f"{path} does not exist")
 
 with open(report_path) as stream:
@@ -117,7 +123,7 @@ missing = [name for name in ["power_mw"] + [f"{group}_power_mw" for group in GRO
 if missing:
     fail(f"{report_path} has no figure for {', '.join(missing)}")
 
-outputs, loads = read_netlist(netlist_path, arguments.top)
+outputs, loads, netlist_names = read_netlist(netlist_path, arguments.top)
 rows_read = []
 with open(instances_path) as stream:
     header = stream.readline().rstrip("\n").split("\t")
@@ -131,6 +137,12 @@ with open(instances_path) as stream:
         except (IndexError, ValueError):
             fail(f"{instances_path} line {number} cannot be read: {line.strip()}")
         rows_read.append((instance, master, internal, switching, leakage, total))
+
+# every cell of the netlist must have its line, and the standard cells must give the run's
+# own figure for them
+missing = netlist_names - {instance for instance, *_ in rows_read}
+if missing:
+    fail(f"{len(missing)} instances of the netlist have no line in {instances_path}, such as {sorted(missing)[0]}")
 
 # cells that synthesis or layout renamed count with the block whose registers they feed
 known = {instance: instance if master == arguments.stage else block_of(instance) for instance, master, *_ in rows_read}
@@ -163,11 +175,12 @@ for instance, master, internal, switching, leakage, total in rows_read:
     entry = by_block.setdefault(block, {})
     entry[kind] = entry.get(kind, 0.0) + total
 
-# the fixed macro powers of the specification are added by the sign-off run, not per instance
+# the specification's macro powers and the partitions' own runs are added by the sign-off run,
+# not per instance
 added_mw = figures["macro_power_mw"] - 1e3 * macro_w
 cells_mw = figures["power_mw"] - figures["macro_power_mw"]
-if abs(1e3 * total_w + added_mw - figures["power_mw"]) > 0.01 * figures["power_mw"]:
-    fail(f"instances add up to {1e3 * total_w:.3f} mW, which with {added_mw:.3f} mW added does not give {figures['power_mw']:.3f} mW")
+if abs(1e3 * (total_w - macro_w) - cells_mw) > 0.01 * cells_mw:
+    fail(f"the standard cells add up to {1e3 * (total_w - macro_w):.3f} mW, which do not give the run's {cells_mw:.3f} mW")
 
 label = arguments.name or arguments.top
 rows = [[group, f"{figures[group + '_power_mw']:.3f}"] for group in GROUPS]
@@ -181,7 +194,7 @@ for kind in order:
     if kind in by_class:
         count, dynamic, leakage, total = by_class[kind]
         rows.append([kind, count, f"{1e3 * dynamic:.3f}", f"{1e3 * leakage:.3f}", f"{1e3 * total:.3f}"])
-rows.append(["specification's macro power", "", "", "", f"{added_mw:.3f}"])
+rows.append(["added by the run", "", "", "", f"{added_mw:.3f}"])
 table(f"{label}: power by cell class (mW)", ["class", "instances", "dynamic", "leakage", "total"], rows)
 
 rows = []
@@ -190,3 +203,16 @@ for block in sorted(by_block, key=lambda name: -sum(by_block[name].values())):
     rows.append([block] + [f"{1e3 * parts.get(kind, 0.0):.3f}" for kind in order[:6]] + [f"{1e3 * sum(parts.values()):.3f}"])
 table(f"{label}: power by block (mW)", ["block"] + order[:6] + ["total"], rows)
 print(f"{unplaced} cells reach no named register or macro (ports and output paths); other renamed cells count with the first block their outputs reach")
+
+# logic power against the earlier run
+if earlier_path:
+    with open(earlier_path) as stream:
+        earlier = json.load(stream).get("figures", {})
+    if "power_mw" not in earlier or "macro_power_mw" not in earlier:
+        fail(f"{earlier_path} has no power figures")
+    earlier_mw = earlier["power_mw"] - earlier["macro_power_mw"]
+    cut = 100.0 * (earlier_mw - cells_mw) / earlier_mw
+    verdict = "PASS" if cut >= arguments.cut else "FAIL"
+    print(f"{verdict} logic power of {label}: {cells_mw:.3f} mW against {earlier_mw:.3f} mW, "
+          f"{cut:.1f}% less (at least {arguments.cut:.0f}%)")
+    sys.exit(0 if verdict == "PASS" else 1)
