@@ -122,3 +122,7 @@ lfe_top_c0-timing:
 lfe_top_c0-picture:
 	cd $(lfe_top_c0_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef \
 	  IMAGE_DEF=$(lfe_top_c0_results)/6_final.def IMAGE=$(ROOT)/build/lfe_top_c0/routed.png $(OPENROAD_RUN) $(ROOT)/flow/top/image.tcl
+
+# everything that the C0 sign-off of both levels reads
+.PHONY: c0-build
+c0-build: synth-lfe_stage_c0 synth-lfe_top_c0 lfe_stage_c0-views lfe_top_c0-final

@@ -23,9 +23,9 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
-        handoff-lfe_stage-hs handoff-lfe_top-hs
+        handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0
 handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
-         handoff-lfe_stage-hs handoff-lfe_top-hs
+         handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0
 
 handoff-lfe_stage-a0: lfe_stage-views
 	$(call handoff_views,lfe_stage,a0,$(lfe_stage_flow),$(lfe_stage_results)/6_final.odb,$(lfe_stage_results)/6_final.gds,$(ROOT)/constraints/lfe_stage.sdc,)
@@ -46,3 +46,10 @@ handoff-lfe_stage-hs: lfe_stage_hs-views
 
 handoff-lfe_top-hs: lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco
 	$(call handoff_views,lfe_top,hs,$(lfe_top_hs_eco_flow),$(lfe_top_hs_eco_results)/6_final.odb,$(lfe_top_hs_eco_results)/6_final.gds,$(ROOT)/constraints/lfe_top_hs.sdc,$(lfe_stage_hs_views)/lfe_stage_typical.lib)
+
+# C0 views come from the C0 layouts and constraints; the top's on the partition's C0 views
+handoff-lfe_stage-c0: lfe_stage_c0-views
+	$(call handoff_views,lfe_stage,c0,$(lfe_stage_c0_flow),$(lfe_stage_c0_results)/6_final.odb,$(lfe_stage_c0_results)/6_final.gds,$(ROOT)/constraints/lfe_stage_c0.sdc,)
+
+handoff-lfe_top-c0: lfe_stage_c0-views lfe_top_c0-final
+	$(call handoff_views,lfe_top,c0,$(lfe_top_c0_flow),$(lfe_top_c0_results)/6_final.odb,$(lfe_top_c0_results)/6_final.gds,$(ROOT)/constraints/lfe_top_c0.sdc,$(lfe_stage_c0_views)/lfe_stage_typical.lib)
