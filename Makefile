@@ -26,7 +26,7 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make lfe_stage-place / top-place   placement of each level"
 	@echo "make ci         the checks that CI runs"
-	@echo "make signoff    A0, B0 and HS of both levels rebuilt to GDS, signed off, and the own checks"
+	@echo "make signoff    A0, B0, HS and C0 of both levels rebuilt to GDS, signed off, and the own checks"
 	@echo "make handoff    the views for chip integration, both levels, revisions and grades"
 
 model:
@@ -64,20 +64,33 @@ ci-hs: build-folder synth-lfe_stage_hs lfe_stage_hs-equiv-synth
 	status=0; wait $$stage || status=1; wait $$top || status=1; \
 	cat build/ci_hs_lfe_stage.log build/ci_hs_lfe_top.log; exit $$status
 
-ci: tools-check ci-function ci-layout ci-early ci-hs
+# revision C0 changes the RTL under LFE_C0, so CI runs its benches with coverage and
+# mutants on both levels and proves its partition netlist against that RTL
+ci-c0: build-folder synth-lfe_stage_c0 lfe_stage_c0-equiv-synth
+	$(SIGNOFF) run signoff/lfe_stage_c0.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_lfe_stage_c0 \
+	  > build/ci_c0_lfe_stage.log 2>&1 & stage=$$!; \
+	$(SIGNOFF) run signoff/lfe_top_c0.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_lfe_top_c0 \
+	  > build/ci_c0_lfe_top.log 2>&1 & top=$$!; \
+	status=0; wait $$stage || status=1; wait $$top || status=1; \
+	cat build/ci_c0_lfe_stage.log build/ci_c0_lfe_top.log; exit $$status
 
-# Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases and speed
-# grade HS from the same RTL, the sign-off of each of the six, then the own checks of
-# every revision and grade. B0 and HS are built while the A0 sign-off runs; the sign-off
-# runs follow one another.
+ci: tools-check ci-function ci-layout ci-early ci-hs ci-c0
+
+# Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases, speed
+# grade HS from the same RTL and revision C0 from the RTL with its clock gates, the
+# sign-off of each of the eight, then the own checks of every revision and grade. B0, HS
+# and C0 are built while the A0 sign-off runs, C0 on cores of its own; the sign-off runs
+# follow one another.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs
+SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs lfe_stage_c0 lfe_top_c0
+C0_BUILD_CPUS ?= 0-5
 
 signoff: tools-check synth lfe_stage-views lfe_top-final
 	@mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory lfe_stage-b0 lfe_top-b0 > build/b0_build.log 2>&1 & b0=$$!; \
 	$(MAKE) --no-print-directory lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco hs-timing-report > build/hs_build.log 2>&1 & hs=$$!; \
+	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) c0-build > build/c0_build.log 2>&1 & c0=$$!; \
 	for config in lfe_stage lfe_top; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
@@ -90,10 +103,15 @@ signoff: tools-check synth lfe_stage-views lfe_top-final
 	for config in lfe_stage_hs lfe_top_hs; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	wait $$c0 || { status=1; tail -30 build/c0_build.log; }; \
+	for config in lfe_stage_c0 lfe_top_c0; do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory hs-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad || status=1; \
+	$(MAKE) --no-print-directory c0-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad c0-checks-bad || status=1; \
 	exit $$status
 
 .PHONY: build-folder
