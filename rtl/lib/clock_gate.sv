@@ -1,4 +1,6 @@
-module clock_gate (
+module clock_gate #(
+  parameter bit OPEN_IN_RESET = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
@@ -6,10 +8,10 @@ module clock_gate (
   output logic gclk
 );
 
-  // the gate stays open in reset so that gated flops see their synchronous reset
+  // a register gate stays open in reset so that gated flops see their synchronous reset
   logic open;
 
-  assign open = enable | ~rst_n;
+  assign open = OPEN_IN_RESET ? (enable | ~rst_n) : enable;
 
   ICGx1_ASAP7_75t_R u_icg (
     .GCLK (gclk),

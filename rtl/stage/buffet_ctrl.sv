@@ -1,6 +1,9 @@
-module buffet_ctrl (
+module buffet_ctrl #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        halt,
   input  logic [9:0]  capacity,
@@ -24,6 +27,7 @@ module buffet_ctrl (
   output logic [5:0]  bank_read,
   output logic [6:0]  read_row,
   output logic [5:0]  bank_write,
+  output logic [5:0]  bank_enable,
   output logic [6:0]  write_row,
   output logic [63:0] write_data,
   input  logic [63:0] bank_data
@@ -100,6 +104,21 @@ module buffet_ctrl (
       bank_write[buffer_addr[0][9:7]] = 1'b1;
   end
 
+  // Bank enables for the SRAM gates, equal to bank_read | bank_write. A bank is accessed
+  // when a read wants it or when the oldest buffered word belongs to it. In the second case
+  // either the read is elsewhere and the buffer drains, or the buffer is full and the write
+  // takes the bank, so the enable needs neither the blocking nor the drain decision.
+  logic buffer_waiting;
+
+  assign buffer_waiting = buffer_count != 2'd0;
+
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      bank_enable[bank] = (read_wants_bank & (read_bank == 3'(bank)))
+                        | (buffer_waiting & (buffer_addr[0][9:7] == 3'(bank)));
+    end
+  end
+
   assign read_row = read_addr[6:0];
   assign write_row = buffer_addr[0][6:0];
   assign write_data = buffer_data[0];
@@ -142,7 +161,24 @@ module buffet_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // holding registers of the write buffer and the bypass, clocked while a word is buffered
+  // or arrives when gated
+  logic buffer_clk;
+
+  if (GATED) begin : g_gated
+    clock_gate u_buffer_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (buffer_waiting | fill_valid),
+      .scan_en (scan_en),
+      .gclk    (buffer_clk)
+    );
+  end
+  else begin : g_free
+    assign buffer_clk = clk;
+  end
+
+  always_ff @(posedge buffer_clk) begin
     if (drain) begin
       buffer_addr[0] <= buffer_addr[1];
       buffer_data[0] <= buffer_data[1];
@@ -170,7 +206,7 @@ module buffet_ctrl (
       bypass <= read_in_range & read_hit;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (read_in_range & read_hit)
       bypass_data <= hit_first ? buffer_data[0] : buffer_data[1];
   end

@@ -50,6 +50,13 @@ module lfe_stage #(
   // chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // revision C0 gates the clock of every SRAM and of the register groups that load rarely
+`ifdef LFE_C0
+  localparam bit GATED = 1'b1;
+`else
+  localparam bit GATED = 1'b0;
+`endif
+
   // configuration and status
   logic        rst_n;
   logic        start;
@@ -79,9 +86,12 @@ module lfe_stage #(
   logic [9:0]  credit_count;
   logic [9:0]  occupancy;
 
-  stage_cfg u_cfg (
+  stage_cfg #(
+    .GATED (GATED)
+  ) u_cfg (
     .clk             (clk_core),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .cfg_kernel      (cfg_kernel),
     .cfg_stride      (cfg_stride),
     .cfg_cin         (cfg_cin),
@@ -134,9 +144,12 @@ module lfe_stage #(
   logic [63:0] word_data;
   logic        word_pop;
 
-  stage_link u_link (
+  stage_link #(
+    .GATED (GATED)
+  ) u_link (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (start),
     .credit_load  (credit),
     .up_data      (up_data),
@@ -163,13 +176,17 @@ module lfe_stage #(
   logic [5:0]  bank_read;
   logic [6:0]  read_row;
   logic [5:0]  bank_write;
+  logic [5:0]  bank_enable;
   logic [6:0]  write_row;
   logic [63:0] write_data;
   logic [63:0] bank_data;
 
-  buffet_ctrl u_buffet_ctrl (
+  buffet_ctrl #(
+    .GATED (GATED)
+  ) u_buffet_ctrl (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (start),
     .halt           (halt),
     .capacity       (capacity),
@@ -188,19 +205,25 @@ module lfe_stage #(
     .bank_read      (bank_read),
     .read_row       (read_row),
     .bank_write     (bank_write),
+    .bank_enable    (bank_enable),
     .write_row      (write_row),
     .write_data     (write_data),
     .bank_data      (bank_data)
   );
 
-  line_buffet u_line_buffet (
-    .clk        (clk_core),
-    .bank_read  (bank_read),
-    .read_row   (read_row),
-    .bank_write (bank_write),
-    .write_row  (write_row),
-    .write_data (write_data),
-    .read_data  (bank_data)
+  line_buffet #(
+    .GATED (GATED)
+  ) u_line_buffet (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_read   (bank_read),
+    .bank_write  (bank_write),
+    .bank_enable (bank_enable),
+    .read_row    (read_row),
+    .write_row   (write_row),
+    .write_data  (write_data),
+    .read_data   (bank_data)
   );
 
   // window sequence
@@ -212,9 +235,12 @@ module lfe_stage #(
   logic       pixel_strip_end;
   logic       release_result;
 
-  window_seq u_window_seq (
+  window_seq #(
+    .GATED (GATED)
+  ) u_window_seq (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .go              (go),
     .run             (busy),
     .kernel_last     (kernel_last),
@@ -248,9 +274,12 @@ module lfe_stage #(
   // weights
   logic [127:0] weights;
 
-  weight_store u_weight_store (
+  weight_store #(
+    .GATED (GATED)
+  ) u_weight_store (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .wt_we       (wt_we),
     .wt_addr     (wt_addr),
     .wt_wdata    (wt_wdata),
@@ -288,7 +317,11 @@ module lfe_stage #(
   );
 
   // requantizer and packer
+  // When gated, the requantizer's pipeline is clocked only while a channel is in flight,
+  // and its result set only when the lanes hand over a pixel.
   logic       requant_clk;
+  logic       result_clk;
+  logic       requant_working;
   logic       slot_free;
   logic       word_start;
   logic       channel_valid;
@@ -301,16 +334,30 @@ module lfe_stage #(
   clock_gate u_requant_gate (
     .clk     (clk_core),
     .rst_n   (rst_n),
-    .enable  (busy),
+    .enable  (GATED ? requant_working : busy),
     .scan_en (scan_en),
     .gclk    (requant_clk)
   );
+
+  if (GATED) begin : g_gated
+    clock_gate u_result_gate (
+      .clk     (clk_core),
+      .rst_n   (rst_n),
+      .enable  (acc_done),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+  end
+  else begin : g_free
+    assign result_clk = requant_clk;
+  end
 
   requant #(
     .LANES (LANES)
   ) u_requant (
     .clk            (clk_core),
     .gclk           (requant_clk),
+    .result_clk     (result_clk),
     .rst_n          (rst_n),
     .cout_last      (cout_last),
     .scale          (scale),
@@ -327,14 +374,18 @@ module lfe_stage #(
     .out_byte       (channel_byte),
     .out_word_first (channel_word_first),
     .out_word_last  (channel_word_last),
-    .out_strip_last (channel_strip_last)
+    .out_strip_last (channel_strip_last),
+    .working        (requant_working)
   );
 
-  out_pack u_out_pack (
+  out_pack #(
+    .GATED (GATED)
+  ) u_out_pack (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (start),
-    // after an error the gated lanes and requantizer stop mid-pixel, so nothing they still hold leaves
+    // after an error the gated lanes stop mid-pixel, so nothing that the lanes or the requantizer still hold leaves
     .in_valid      (channel_valid & ~halt),
     .in_value      (channel_value),
     .in_byte       (channel_byte),

@@ -1,6 +1,9 @@
-module out_pack (
+module out_pack #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
 
   input  logic        in_valid,
@@ -23,6 +26,7 @@ module out_pack (
   // assembly
   logic [63:0] assembly;
   logic [63:0] assembled;
+  logic        pack_clk;
 
   // each byte lane takes a constant select, because a variable part-select write here is
   // flattened to a select with a negative offset, which Verilator reads as offset zero
@@ -34,7 +38,21 @@ module out_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // assembly and queue, clocked when gated only while a channel arrives or a word leaves
+  if (GATED) begin : g_gated
+    clock_gate u_pack_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (in_valid | word_pop),
+      .scan_en (scan_en),
+      .gclk    (pack_clk)
+    );
+  end
+  else begin : g_free
+    assign pack_clk = clk;
+  end
+
+  always_ff @(posedge pack_clk) begin
     if (in_valid)
       assembly <= assembled;
   end
@@ -47,7 +65,7 @@ module out_pack (
 
   assign push = in_valid & in_word_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clk) begin
     if (word_pop) begin
       queue_data[0] <= queue_data[1];
       queue_strip_last[0] <= queue_strip_last[1];

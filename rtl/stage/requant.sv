@@ -3,6 +3,7 @@ module requant #(
 ) (
   input  logic                clk,
   input  logic                gclk,
+  input  logic                result_clk,
   input  logic                rst_n,
 
   input  logic [3:0]          cout_last,
@@ -23,7 +24,9 @@ module requant #(
   output logic [2:0]          out_byte,
   output logic                out_word_first,
   output logic                out_word_last,
-  output logic                out_strip_last
+  output logic                out_strip_last,
+
+  output logic                working
 );
 
   typedef struct packed {
@@ -36,7 +39,7 @@ module requant #(
   // result set
   logic [31:0] result [16];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge result_clk) begin
     if (load) begin
       for (int lane = 0; lane < 16; lane++)
         result[lane] <= (lane < LANES) ? acc[32 * (lane % LANES) +: 32] : 32'd0;
@@ -83,6 +86,9 @@ module requant #(
   end
 
   assign out_valid = stage_valid[4];
+
+  // a channel is issued or still in the pipeline
+  assign working = active | (|stage_valid[3:0]);
 
   // select, with one copy of the value for each partial product
   logic signed [31:0] value_low;

@@ -1,6 +1,9 @@
-module stage_cfg (
+module stage_cfg #(
+  parameter bit GATED = 1'b0
+) (
   input  logic       clk,
   input  logic       rst_core_n,
+  input  logic       scan_en,
 
   input  logic [1:0] cfg_kernel,
   input  logic       cfg_stride,
@@ -64,13 +67,31 @@ module stage_cfg (
 
   assign rst_n = rst_pipe_n;
 
+  // configuration clock
+  // When gated, the configuration and the start pulse are clocked from a start request
+  // until go has passed. In every other cycle start and go hold 0, as they would load it.
+  logic config_clk;
+
+  if (GATED) begin : g_gated
+    clock_gate u_config_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (ctl_start | start | go),
+      .scan_en (scan_en),
+      .gclk    (config_clk)
+    );
+  end
+  else begin : g_free
+    assign config_clk = clk;
+  end
+
   // pin registers, loaded with the start so that start and configuration line up
   logic [1:0] kernel_code;
   logic [3:0] cin_last;
   logic [6:0] width;
   logic [7:0] rows;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       start <= 1'b0;
       kernel_code <= '0;
@@ -115,7 +136,7 @@ module stage_cfg (
   assign rows_span = rows - {5'd0, kernel};
   assign rest_pixels = kernel + {2'd0, stride2 & width_span[0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       go <= 1'b0;
       words2 <= 1'b0;

@@ -1,6 +1,9 @@
-module stage_link (
+module stage_link #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [9:0]  credit_load,
 
@@ -18,6 +21,32 @@ module stage_link (
   output logic [9:0]  credit_count
 );
 
+  // data registers, clocked when gated only with a word on their link
+  logic fill_clk;
+  logic send_clk;
+
+  if (GATED) begin : g_gated
+    clock_gate u_fill_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (up_valid),
+      .scan_en (scan_en),
+      .gclk    (fill_clk)
+    );
+
+    clock_gate u_send_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (word_pop),
+      .scan_en (scan_en),
+      .gclk    (send_clk)
+    );
+  end
+  else begin : g_free
+    assign fill_clk = clk;
+    assign send_clk = clk;
+  end
+
   // up link
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -26,7 +55,7 @@ module stage_link (
       fill_valid <= up_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fill_clk) begin
     fill_data <= up_data;
   end
 
@@ -51,7 +80,7 @@ module stage_link (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge send_clk) begin
     if (word_pop)
       dn_data <= word_data;
   end

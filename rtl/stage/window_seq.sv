@@ -1,6 +1,9 @@
-module window_seq (
+module window_seq #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        go,
   input  logic        run,
 
@@ -173,7 +176,23 @@ module window_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // holding registers, clocked when gated only while a word is requested, arrives or leaves
+  logic hold_clk;
+
+  if (GATED) begin : g_gated
+    clock_gate u_hold_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (read_request | in_flight | hold_pop),
+      .scan_en (scan_en),
+      .gclk    (hold_clk)
+    );
+  end
+  else begin : g_free
+    assign hold_clk = clk;
+  end
+
+  always_ff @(posedge hold_clk) begin
     if (read_request & read_grant)
       flight_info <= issue_info;
     if (hold_pop) begin

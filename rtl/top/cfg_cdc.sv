@@ -1,4 +1,6 @@
-module cfg_cdc (
+module cfg_cdc #(
+  parameter bit GATED = 1'b0
+) (
   input  logic             clk_reg,
   input  logic             reg_rst_n,
   input  logic             start_req,
@@ -10,6 +12,7 @@ module cfg_cdc (
 
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   output logic             start_pulse,
   input  logic             config_take,
   input  logic             start_done,
@@ -52,11 +55,26 @@ module cfg_cdc (
     end
   end
 
-  // configuration copy
+  // configuration copy, clocked when gated only as a start is taken
+  logic copy_clk;
+
+  if (GATED) begin : g_gated
+    clock_gate u_copy_gate (
+      .clk     (clk_core),
+      .rst_n   (core_rst_n),
+      .enable  (config_take),
+      .scan_en (scan_en),
+      .gclk    (copy_clk)
+    );
+  end
+  else begin : g_free
+    assign copy_clk = clk_core;
+  end
+
   // The register file is stable while the request is up, because the register port holds
   // the start write open until the acknowledge returns. These are the only flops fed from
   // clk_reg data, bounded by set_max_delay.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge copy_clk) begin
     if (!core_rst_n) begin
       strip <= '0;
       layer <= '0;

@@ -1,7 +1,10 @@
-module feature_out (
+module feature_out #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] up_data,
   input  logic        up_valid,
@@ -51,13 +54,17 @@ module feature_out (
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    sram_256x64 u_sram (
-      .clk    (clk),
-      .enable (bank_enable[bank]),
-      .write  (bank_write[bank]),
-      .addr   (bank_addr[bank]),
-      .wdata  (up_data),
-      .rdata  (bank_rdata[bank])
+    sram_256x64 #(
+      .GATED (GATED)
+    ) u_sram (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (bank_enable[bank]),
+      .write   (bank_write[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (up_data),
+      .rdata   (bank_rdata[bank])
     );
   end
 
@@ -65,8 +72,23 @@ module feature_out (
   logic [QUEUE_DEPTH-1:0][63:0] queue_data;
   logic [1:0]                   queue_head;
   logic [1:0]                   queue_tail;
+  logic                         queue_clk;
 
-  always_ff @(posedge clk) begin
+  // queue words, clocked when gated only with a word from the staging memory
+  if (GATED) begin : g_gated
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (read_pending),
+      .scan_en (scan_en),
+      .gclk    (queue_clk)
+    );
+  end
+  else begin : g_free
+    assign queue_clk = clk;
+  end
+
+  always_ff @(posedge queue_clk) begin
     if (read_pending) begin
       queue_data[queue_tail] <= bank_rdata[read_bank];
     end

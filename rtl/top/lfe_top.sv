@@ -39,6 +39,14 @@ module lfe_top (
   output logic [5:0]   scan_out
 );
 
+  // revision C0 gates the clock of every staging SRAM and of the register groups that load
+  // rarely, and the stages read the same define
+`ifdef LFE_C0
+  localparam bit GATED = 1'b1;
+`else
+  localparam bit GATED = 1'b0;
+`endif
+
   // resets
   logic core_rst_n;
   logic reg_rst_n;
@@ -112,7 +120,9 @@ module lfe_top (
   logic [3:0][12:0] layer;
   logic [3:0][28:0] quant;
 
-  cfg_cdc u_cfg_cdc (
+  cfg_cdc #(
+    .GATED (GATED)
+  ) u_cfg_cdc (
     .clk_reg        (clk_reg),
     .reg_rst_n      (reg_rst_n),
     .start_req      (start_req),
@@ -123,6 +133,7 @@ module lfe_top (
     .quant_reg      (quant_reg),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .start_pulse    (start_pulse),
     .config_take    (config_take),
     .start_done     (start_done),
@@ -192,10 +203,13 @@ module lfe_top (
   logic [7:0]   weight_addr;
   logic [127:0] weight_wdata;
 
-  weight_loader u_weight_loader (
+  weight_loader #(
+    .GATED (GATED)
+  ) u_weight_loader (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .port_rst_n    (weight_port_rst_n),
+    .scan_en       (scan_en),
     .port_open     (core_ready),
     .wgt_tdata     (wgt_tdata),
     .wgt_tvalid    (wgt_tvalid),
@@ -218,10 +232,13 @@ module lfe_top (
   logic [9:0]  pixel_credit_link;
   logic [14:0] pixel_words_link;
 
-  pixel_in u_pixel_in (
+  pixel_in #(
+    .GATED (GATED)
+  ) u_pixel_in (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .port_rst_n    (pixel_port_rst_n),
+    .scan_en       (scan_en),
     .port_open     (core_ready),
     .pix_tdata     (pix_tdata),
     .pix_tvalid    (pix_tvalid),
@@ -242,10 +259,13 @@ module lfe_top (
   logic        output_start;
   logic [7:0]  row_words_link;
 
-  feature_out u_feature_out (
+  feature_out #(
+    .GATED (GATED)
+  ) u_feature_out (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .port_rst_n  (feature_port_rst_n),
+    .scan_en     (scan_en),
     .up_data     (output_data),
     .up_valid    (output_valid),
     .up_credit   (output_credit),
@@ -284,9 +304,12 @@ module lfe_top (
   logic [3:0]        sts_error;
   logic [3:0]        sts_ready;
 
-  stage_links u_stage_links (
+  stage_links #(
+    .GATED (GATED)
+  ) u_stage_links (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .stage_rst_n       (stage_rst_n),
     .pixel_data        (pixel_data),
     .pixel_valid       (pixel_valid),

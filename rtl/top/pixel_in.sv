@@ -1,7 +1,10 @@
-module pixel_in (
+module pixel_in #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
   input  logic        port_open,
 
   input  logic [63:0] pix_tdata,
@@ -27,7 +30,25 @@ module pixel_in (
 
   assign accept = pix_tvalid & ready_q;
 
-  always_ff @(posedge clk) begin
+  // data path registers, clocked when gated only while a word is accepted, read or sent
+  logic path_clk;
+  logic read_pending;
+  logic send;
+
+  if (GATED) begin : g_gated
+    clock_gate u_path_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (accept | read_pending | send),
+      .scan_en (scan_en),
+      .gclk    (path_clk)
+    );
+  end
+  else begin : g_free
+    assign path_clk = clk;
+  end
+
+  always_ff @(posedge path_clk) begin
     in_data <= pix_tdata;
   end
 
@@ -38,7 +59,6 @@ module pixel_in (
   logic [8:0]        read_pointer;
   logic [9:0]        stored;
   logic              read_issue;
-  logic              read_pending;
   logic              read_bank;
   logic [1:0]        bank_enable;
   logic [1:0]        bank_write;
@@ -61,13 +81,17 @@ module pixel_in (
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    sram_256x64 u_sram (
-      .clk    (clk),
-      .enable (bank_enable[bank]),
-      .write  (bank_write[bank]),
-      .addr   (bank_addr[bank]),
-      .wdata  (in_data),
-      .rdata  (bank_rdata[bank])
+    sram_256x64 #(
+      .GATED (GATED)
+    ) u_sram (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (bank_enable[bank]),
+      .write   (bank_write[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (in_data),
+      .rdata   (bank_rdata[bank])
     );
   end
 
@@ -75,9 +99,8 @@ module pixel_in (
   logic [QUEUE_DEPTH-1:0][63:0] queue_data;
   logic [1:0]                   queue_head;
   logic [1:0]                   queue_tail;
-  logic                         send;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     if (read_pending) begin
       queue_data[queue_tail] <= bank_rdata[read_bank];
     end
@@ -94,7 +117,7 @@ module pixel_in (
   assign send = strip_active & (credit != 10'd0) & (queue_count != 3'd0);
   assign held_after_send = held - {9'h000, send};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     dn_data <= queue_data[queue_head];
   end
 

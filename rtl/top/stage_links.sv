@@ -1,6 +1,9 @@
-module stage_links (
+module stage_links #(
+  parameter bit GATED = 1'b0
+) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   output logic [3:0]        stage_rst_n,
 
   input  logic [63:0]       pixel_data,
@@ -109,8 +112,24 @@ module stage_links (
     end
   end
 
+  // each stage's bus registers are clocked when gated only with a write to that stage
   for (genvar stage = 0; stage < 4; stage++) begin : g_weight
-    always_ff @(posedge clk) begin
+    logic weight_clk;
+
+    if (GATED) begin : g_gated
+      clock_gate u_weight_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (weight_we[stage]),
+        .scan_en (scan_en),
+        .gclk    (weight_clk)
+      );
+    end
+    else begin : g_free
+      assign weight_clk = clk;
+    end
+
+    always_ff @(posedge weight_clk) begin
       if (weight_we[stage]) begin
         wt_addr[stage] <= weight_addr;
         wt_wdata[stage] <= weight_wdata;

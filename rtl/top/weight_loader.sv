@@ -1,7 +1,10 @@
-module weight_loader (
+module weight_loader #(
+  parameter bit GATED = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
   input  logic         port_open,
 
   input  logic [127:0] wgt_tdata,
@@ -40,7 +43,24 @@ module weight_loader (
   assign head_from_spare = pop & (entry_count == 2'd2);
   assign spare_load = accept & (entry_count == 2'd1) & ~pop;
 
-  always_ff @(posedge clk) begin
+  // Data registers of the buffer and the write port. When gated they are clocked while a
+  // beat is offered or held, because every load needs the one or the other.
+  logic data_clk;
+
+  if (GATED) begin : g_gated
+    clock_gate u_data_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (wgt_tvalid | (entry_count != 2'd0)),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+  end
+  else begin : g_free
+    assign data_clk = clk;
+  end
+
+  always_ff @(posedge data_clk) begin
     if (head_from_input) begin
       head_data <= wgt_tdata;
       head_last <= wgt_tlast;
@@ -119,7 +139,7 @@ module weight_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (pop) begin
       wt_addr <= beat_index;
       wt_wdata <= head_data;
