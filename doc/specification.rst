@@ -1014,3 +1014,245 @@ tree buffers and the layout's timing repair, which swaps a cell to SLVT only on 
 that fails at SS. The share stays at most 28% of each level's cells. Hold buffers stay
 under 8% of each level's cell area. Utilization has no target in HS, because the fixed
 outline lets it rise, and the run records give it for each level.
+
+Revision C0
+-----------
+
+C0 is the power-recovery revision of both levels at 1.0 GHz. It gates the clock of each
+SRAM and of the register groups that load rarely, and it is laid out with B0's margins
+(10 ps of hold uncertainty and 90 ps of maximum transition on all nets) from its first
+placement. C0 is a drop-in for A0 and B0. Both levels keep A0's outline, port list and
+pins, the block keeps its 32 SRAMs and A0's channels, and the ports behave in each cycle
+as in A0, so the released testbenches run on C0 unchanged.
+
+The structure is selected by the define ``LFE_C0``, which the design descriptions
+``designs/lfe_stage_c0.json`` and ``designs/lfe_top_c0.json`` set. ``lfe_stage`` and
+``lfe_top`` pass it to their units as the parameter ``GATED``, whose default is 0.
+Without the define the RTL elaborates to A0's structure, and the netlists of A0, B0 and
+HS synthesize as released.
+
+Power targets
+~~~~~~~~~~~~~
+
+Power is the sign-off command's figure at TT over the whole workload run of the released
+testbench at 1.0 GHz, with the macro powers of section Power grid and IR drop. Logic
+power is the internal, switching and leakage power of the standard cells alone, with all
+power of the macro instances left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 25 35
+
+   * - level
+     - A0
+     - C0 limit
+     - further target
+   * - ``lfe_stage``
+     - 41.0 mW
+     - 28.7 mW (70%)
+     - logic power at most 7.8 mW, 10% under A0's 8.7 mW
+   * - ``lfe_top``
+     - 190.7 mW
+     - 133.5 mW (70%)
+     -
+
+The top's figure counts each partition at the power of its own run, so four partitions
+at their limit leave 18.7 mW for the top's cells and staging SRAMs, against 26.7 mW in
+A0.
+
+The SRAM views charge about 1.35 pJ on each edge of their clock, whether the macro is
+selected or not, so a macro on a free-running clock draws about 2.8 mW at 1.0 GHz. The
+saving of the SRAM gates is what these views charge for the edges of idle cycles. A
+production macro draws less while deselected and would save less, so the SRAM figures
+are estimates.
+
+SRAM gates
+~~~~~~~~~~
+
+With ``GATED`` set, each of the wrappers ``sram_128x64``, ``sram_256x128`` and
+``sram_256x64`` places a ``clock_gate`` in front of its macro, with the macro's chip
+enable as the gate's enable. The macro then sees a rising edge only in a cycle with an
+access. Because the enable is the chip enable itself, the gate is open for each kind of
+access:
+
+- a read of the buffet, the weight store or a staging memory
+- the drain of the buffet's write buffer in a cycle in which its bank is free
+- the write that takes the bank from a waiting read when the write buffer is full
+- a weight write and a write of a staging memory
+- an access in the first cycle after a reset ends
+
+An SRAM gate does not open in reset (``clock_gate`` parameter ``OPEN_IN_RESET`` = 0),
+because a macro holds no state that a reset must clear. In reset it follows the chip
+enable as in any other cycle.
+
+The test enable of an SRAM gate is tied low, so in shift mode the macro stays on its
+access enable and does not follow ``scan_en``. A macro holds no scan flop, and the chains
+shift without its clock. Its chip enable, address and write enable come from flops that
+hold scan data in shift, so the macro is accessed at random in the cycles in which that
+data selects it, as in A0, but it no longer sees an edge in every shift cycle. This
+removes most random writes and most SRAM clock power from shift, and the gate's enable
+stays a functional path, which shift mode times at 10 ns. The scan shift simulation
+runs every chain with the SRAM gates in this state.
+
+Register gates
+~~~~~~~~~~~~~~
+
+A register gate is a ``clock_gate`` with ``OPEN_IN_RESET`` = 1. It opens in reset
+(``enable | ~rst_n``), so that the gated flops see their synchronous reset, and its SE
+pin takes ``scan_en``, so that the group shifts in shift mode. All gates of both levels
+are fed from the ``clk_core`` root, so the tree has one level of gating. A group of a
+few flops keeps its enable as a multiplexer, because a gate costs more than it saves.
+
+The latch of a gate holds the enable of the cycle before each rising edge, so the gate
+acts as a load enable of its flops, in the first cycle after a reset as in any other.
+Each gated register keeps A0's load condition in its own logic. Where a gate's enable is
+wider than the loads behind it, the flops therefore still load in the cycles of A0. A
+register that loaded in each cycle in A0 now loads in the cycles in which its gate is
+open, which include each cycle whose value is used.
+
+.. list-table:: Clock gates of ``lfe_stage`` in C0
+   :header-rows: 1
+   :widths: 22 40 10 28
+
+   * - gate
+     - registers
+     - flops
+     - enable
+   * - ``u_mac_gate``
+     - lane operands, products and accumulators, broadcast activation
+     - 1,032
+     - ``busy``, as in A0
+   * - ``u_requant_gate``
+     - requantizer pipeline: selected value, partial products, sum, limited and
+       saturated value, channel information
+     - 241
+     - ``active`` or ``stage_valid[3:0]`` of ``requant`` (``busy`` in A0)
+   * - ``u_result_gate``
+     - result set, 16 x 32 bits
+     - 512
+     - ``acc_done``
+   * - ``u_buffer_gate`` in ``buffet_ctrl``
+     - write buffer (two words and addresses), bypass word
+     - 212
+     - ``buffer_count != 0`` or ``fill_valid``
+   * - ``u_hold_gate`` in ``window_seq``
+     - holding registers (two words with their information), information of the word
+       in flight
+     - 140
+     - ``read_request``, ``in_flight`` or ``hold_pop``
+   * - ``u_write_gate`` in ``weight_store``
+     - write address and data
+     - 136
+     - ``wt_we`` pin
+   * - ``u_config_gate`` in ``stage_cfg``
+     - configuration pin registers, derived geometry, ``start`` and ``go``
+     - 121
+     - ``ctl_start`` pin, ``start`` or ``go``
+   * - ``u_pack_gate`` in ``out_pack``
+     - assembly word, two-word queue
+     - 194
+     - ``in_valid`` or ``word_pop``
+   * - ``u_fill_gate`` in ``stage_link``
+     - up-link data register
+     - 64
+     - ``up_valid`` pin
+   * - ``u_send_gate`` in ``stage_link``
+     - down-link data register
+     - 64
+     - ``word_pop``
+   * - ``u_gate`` in each SRAM wrapper (7)
+     - one macro
+     -
+     - chip enable
+
+The remaining 207 flops of the partition are the state machines, counters, pointers,
+valid bits, lane control and the credit, term and reset registers, which change in most
+cycles or decide the enables. The configuration gate also clocks ``start`` and ``go``. In each
+cycle in which it is closed, ``ctl_start``, ``start`` and ``go`` are 0, so both registers
+hold the 0 that they would load.
+
+.. list-table:: Clock gates of ``lfe_top`` in C0
+   :header-rows: 1
+   :widths: 22 40 10 28
+
+   * - gate
+     - registers
+     - flops
+     - enable
+   * - ``u_path_gate`` in ``pixel_in``
+     - input register, read queue of four words, data register toward stage 0
+     - 384
+     - ``accept``, ``read_pending`` or ``send``
+   * - ``u_queue_gate`` in ``feature_out``
+     - read queue of four words
+     - 256
+     - ``read_pending``
+   * - ``u_data_gate`` in ``weight_loader``
+     - skid buffer entries, write address and data
+     - 398
+     - ``wgt_tvalid`` port or ``entry_count != 0``
+   * - ``u_weight_gate`` in ``stage_links``, one for each stage
+     - weight bus registers of the stage
+     - 136 each
+     - ``weight_we`` bit of the stage
+   * - ``u_copy_gate`` in ``cfg_cdc``
+     - configuration copy in ``clk_core``
+     - 199
+     - ``config_take``
+   * - ``u_gate`` in each SRAM wrapper (4)
+     - one staging macro
+     -
+     - chip enable
+
+The top leaves its data and credit links, the configuration bus to the stages and the
+window controller on the free-running clock. The links and the bus register each stage's
+words beside it, and a gate for them would take its enable across a channel from a far
+partition pin or from several units, which the gate checks earlier than the registers
+would. The register port runs at 100 MHz. ``feat_tdata`` loads on ``feat_tready``, which
+arrives 500 ps into the cycle, too late for a gate.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's clock pin, which the clock reaches before the
+gate's sinks, earlier by the gate and the tree below it. Each enable therefore comes from
+registers through a few gates, or from a port or partition pin within its input budget
+(``wt_we``, ``up_valid`` and ``ctl_start`` at the partition, ``pix_tvalid`` and
+``wgt_tvalid`` at the top). Where a group's load condition is decided late, its gate
+takes a wider condition from registers and the flops keep the exact one. The write
+buffer drains on a decision that waits for the read address, and the bypass word loads
+on a hit of that address, so their gate opens whenever a word is buffered or arrives.
+The weight loader's loads wait on ``wgt_tdest`` and the stage locks, so its gate opens
+whenever a beat is offered or held.
+
+The bank enables of the line buffet must equal the chip enables and cannot be widened.
+``buffet_ctrl`` forms them as follows, and they equal A0's ``bank_read[b] |
+bank_write[b]`` in every state.
+
+::
+
+   bank_enable[b] = (read_wants_bank & (read_bank == b))
+                  | ((buffer_count != 0) & (buffer_addr[0][9:7] == b))
+
+A bank is accessed when a read wants it, or when the oldest buffered word belongs to it.
+In the second case the buffer drains if the read is on another bank, and on the same bank
+either the read goes and the buffer waits, or the buffer is full and the write takes the
+bank. The enable therefore needs neither the blocking check nor the drain decision. It
+still waits for the read address (``head`` plus the offset, wrapped at 768), its compare
+with the buffered addresses and the bank decode. Forming the address a cycle ahead would
+need a second copy of the head and offset arithmetic kept in step with ``window_seq``,
+so it is not done. The rest of this margin is left to layout, which places each SRAM
+gate beside its macro. Every gated sink, SRAM clock pins included, lies within the
+insertion windows of section Clock insertion.
+
+Checks
+~~~~~~
+
+A gate held open by a fault leaves every port as in A0, so no port test can see it. Each
+gated SRAM wrapper therefore asserts ``sram_clocked_only_on_access``: outside reset and
+shift mode its macro sees a rising clock edge only with its chip enable high.
+``line_buffet`` asserts ``bank_enable_is_access``, the equality of the bank enables with
+the accesses. Both disable conditions take an unknown reset or scan enable as active, so
+that a four-state simulation judges nothing before the reset has reached the stage. A
+copy of ``sram_128x64`` whose gate is held open must fail the partition's workload run
+on its assertion (``tests/cases/c0_sram_gate_open.sed``).
