@@ -59,18 +59,45 @@ proc clock_net_height {net} {
   return $height
 }
 
-# Each SRAM gate is fed from the nearest tree net of the given height, so that its SRAM
-# is clocked at the level of the leaf buffers. The gate keeps its place beside the SRAM.
-proc hang_sram_gates {block clock_net gates height} {
+# the nets that the root reaches through buffers and inverters alone
+proc ungated_clock_nets {clock_net} {
+  set found [dict create $clock_net 1]
+  set queue [list $clock_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        set below [$output getNet]
+        if {[$output isOutputSignal] && $below ne "NULL" && ![dict exists $found $below]} {
+          dict set found $below 1
+          lappend queue $below
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each gate is fed from the nearest ungated tree net of the given height, so that its sinks
+# are clocked level with the free registers and never behind another gate. The gate keeps
+# its place beside its sinks. With a buffer master given, a buffer of its own halfway
+# between the net's driver and the gate drives the wire to the gate, so that a long wire
+# does not slow the tree net and the other registers on it.
+proc hang_gates {block clock_net gates height {buffer_master ""}} {
   set ::clock_heights [dict create]
   clock_net_height $clock_net
+  set ungated [ungated_clock_nets $clock_net]
   set dbu [$block getDbUnitsPerMicron]
   foreach gate $gates {
     set gate_box [$gate getBBox]
     set best NULL
     set best_distance 0
     dict for {net net_height} $::clock_heights {
-      if {$net_height != $height || $net eq $clock_net} {
+      if {$net_height != $height || $net eq $clock_net || ![dict exists $ungated $net]} {
         continue
       }
       set driver [clock_driver_of $net]
@@ -87,7 +114,110 @@ proc hang_sram_gates {block clock_net gates height} {
     if {$best eq "NULL"} {
       error "no clock net of height $height for [$gate getName]"
     }
-    [$gate findITerm CLK] connect $best
-    puts [format "%s on %s, %.1f um from its driver" [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    set feed $best
+    if {$buffer_master ne ""} {
+      set name [$gate getName]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${name}_clock_buffer"]
+      set feed [odb::dbNet_create $block "${name}_clock"]
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $feed
+      set driver_box [[[clock_driver_of $best] getInst] getBBox]
+      $buffer setLocation [expr {([$driver_box xMin] + [$gate_box xMin]) / 2}] [expr {([$driver_box yMin] + [$gate_box yMin]) / 2}]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+    }
+    $gate setDoNotTouch 0
+    [$gate findITerm CLK] connect $feed
+    $gate setDoNotTouch 1
+    puts [format "%s on %s, %.1f um from its driver%s" [$gate getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}] [expr {$buffer_master ne "" ? " through a buffer" : ""}]]
   }
+}
+
+# A register gate with many sinks is split into copies of the same function, each beside
+# its own share of the sinks, so that the tree below each copy stays shallow. The sinks are
+# halved along the longer side of their box until each share holds at most the given count.
+proc split_register_gate {block gate most} {
+  set clock_out [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$clock_out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set shares [list $sinks]
+  while {[tcl::mathfunc::max {*}[lmap share $shares {llength $share}]] > $most} {
+    set next {}
+    foreach share $shares {
+      if {[llength $share] <= $most} {
+        lappend next $share
+        continue
+      }
+      set xs [lmap iterm $share {[[$iterm getInst] getBBox] xMin}]
+      set ys [lmap iterm $share {[[$iterm getInst] getBBox] yMin}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xMin" : "yMin"}]
+      set keyed [lsort -integer -index 0 [lmap iterm $share {list [[[$iterm getInst] getBBox] $axis] $iterm}]]
+      set half [expr {[llength $keyed] / 2}]
+      lappend next [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}] \
+                   [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+    }
+    set shares $next
+  }
+
+  set name [$gate getName]
+  set index 0
+  foreach share $shares {
+    set xs [lmap iterm $share {[[$iterm getInst] getBBox] xMin}]
+    set ys [lmap iterm $share {[[$iterm getInst] getBBox] yMin}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "${name}_copy$index"]
+      set copy_out [odb::dbNet_create $block "[$clock_out getName]_copy$index"]
+      $copy_out setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_out
+      foreach iterm $share {
+        $iterm disconnect
+        $iterm connect $copy_out
+      }
+    }
+    $copy setDoNotTouch 0
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    puts "clock gate [$copy getName]: [llength $share] clock pins"
+    incr index
+  }
+}
+
+# the net of a port behind the buffers and hold buffers that the flow put on it, else the
+# net itself
+proc buffered_from {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [clock_driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# late arrival at an instance pin, in ps, after the last update of the parasitics
+proc late_arrival_ps {inst_name pin_name} {
+  set pin [get_pins -quiet "$inst_name/$pin_name"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e6} {
+    return ""
+  }
+  return $arrival
 }

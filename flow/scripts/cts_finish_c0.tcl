@@ -3,13 +3,15 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 
 # SRAM gates
-# Each SRAM gate takes the place of A0's SRAM clock buffer, fed two levels above the
-# registers, so that its macro is clocked within the registers' insertion window.
+# Each SRAM gate takes the place of A0's SRAM clock buffer and is fed from the nearest free
+# net three buffers above the registers' nets, so that its macro is clocked within the
+# registers' insertion window. Fed one level lower, the gate's own delay put the macros
+# 20 to 30 ps after the latest registers.
 set gates {}
 foreach name $::sram_gate_names {
   lappend gates [$block findInst $name]
 }
-hang_sram_gates $block $clock_net $gates 2
+hang_gates $block $clock_net $gates 4
 global_connect
 
 # constraints after the tree

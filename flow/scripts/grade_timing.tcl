@@ -3,8 +3,15 @@
 # the path.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(GRADE_DB).odb $::env(GRADE_DB).sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(GRADE_DB).spef
+# extracted parasitics of a routed database, else estimates from the placement
+if {[file exists $::env(RESULTS_DIR)/$::env(GRADE_DB).spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(GRADE_DB).spef
+  }
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics estimated from the placement"
 }
 
 set ::clock_tree_built 1
@@ -36,6 +43,12 @@ set classes {
 set level [[ord::get_db_block] getName]
 set rules [dict get $classes $level]
 lappend rules "other" {.}
+
+# A revision with clock gates (GRADE_GATES=1) times the gates' enables as classes of their
+# own, ahead of the rest.
+if {[info exists ::env(GRADE_GATES)] && $::env(GRADE_GATES)} {
+  set rules [concat {"SRAM gate enable" {u_sram\.g_gated\.u_gate\.u_icg/ENA$} "register gate enable" {u_icg/ENA$}} $rules]
+}
 
 # worst slack, failing and near-critical endpoints of each class
 proc class_of {path_end} {

@@ -22,12 +22,12 @@ foreach inst [$block getInsts] {
     }
     set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
     if {$inst in $sram_gates} {
-        if {[[$inst findITerm SE] getNet] eq $scan_enable_net} {
+        if {[buffered_from [[$inst findITerm SE] getNet]] eq $scan_enable_net} {
             error "clock gate $name of an SRAM has its test enable on scan_en"
         }
         set master ICGx4_ASAP7_75t_SL
     } else {
-        if {[[$inst findITerm SE] getNet] ne $scan_enable_net} {
+        if {[buffered_from [[$inst findITerm SE] getNet]] ne $scan_enable_net} {
             error "clock gate $name has its test enable off scan_en"
         }
         set master [expr {$sinks > 32 ? "ICGx8DC_ASAP7_75t_SL" : "ICGx4_ASAP7_75t_SL"}]
@@ -39,13 +39,16 @@ foreach inst [$block getInsts] {
 }
 
 # staging SRAM gates
-# The tree builder would balance each gate as a leaf, so that its SRAM came a gate delay
-# after the registers around it. The gates leave clk_core here, and cts_finish_c0.tcl
-# hangs them on the register tree. The stages stay on clk_core, where the tree balances
-# their insertion delay from the partition's timing view against the top's registers.
+# The tree builder would balance each SRAM gate as a leaf, so that its SRAM came a gate
+# delay after the registers around it. These gates leave clk_core here, and
+# cts_finish_c0.tcl hangs them on the register tree. The register gates stay on the root,
+# where the tree builder balances their branches against the free registers and the
+# partitions, whose insertion comes from the partition's timing view.
 set ::sram_gate_names {}
 foreach gate $sram_gates {
+    $gate setDoNotTouch 0
     [$gate findITerm CLK] disconnect
+    $gate setDoNotTouch 1
     lappend ::sram_gate_names [$gate getName]
 }
 puts "staging SRAM clock gates taken off clk_core: [llength $::sram_gate_names]"
