@@ -25,9 +25,12 @@ c0_check_clock = LAYOUT=$(c0_results_$(1))/6_final.odb SPEF=$(c0_results_$(1))/6
   SRAM_CLOCK_PINS=1 STAGE_PIN_WINDOW="$(c0_stage_pin_window)" $(check_run) laypnr -no_init -threads $(CHECK_THREADS) -exit \
   $(check_root)/scripts/clock_tree.tcl
 
-# logic power of each level against A0's, from the sign-off runs
+# power of each level by group, cell class and block, and the partition's logic power
+# against A0's, from the sign-off runs (A0's from the run that C0_POWER_BASE names)
+C0_POWER_BASE ?= $(ROOT)/build/signoff/lfe_stage
+c0_power_against_lfe_stage = --against $(C0_POWER_BASE)
 c0_power = python3 $(ROOT)/scripts/power_report.py --run $(ROOT)/build/signoff/$(1)_c0 --top $(1) --name "$(1) C0" \
-  --against $(ROOT)/build/signoff/$(1)
+  $(c0_power_against_$(1))
 
 # four-state run of the C0 RTL through reset
 c0_rtl_files = $(addprefix $(check_root)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(check_root)/designs/lfe_top_c0.json))
@@ -71,15 +74,36 @@ c0-xprop:
 	  exit $$status
 
 c0-power:
-	@status=0; $(foreach level,lfe_stage lfe_top, \
-	  $(call c0_power,$(level)) > $(c0_check_out)/power_$(level).txt || status=1; \
-	  grep -E '^(PASS|FAIL)' $(c0_check_out)/power_$(level).txt || { echo "FAIL power report $(level) C0: no verdict"; status=1; };) \
+	@mkdir -p $(c0_check_out)
+	@status=0; \
+	$(call c0_power,lfe_top) > $(c0_check_out)/power_lfe_top.txt || { status=1; tail -1 $(c0_check_out)/power_lfe_top.txt; }; \
+	$(call c0_power,lfe_stage) > $(c0_check_out)/power_lfe_stage.txt || status=1; \
+	grep -E '^(PASS|FAIL)' $(c0_check_out)/power_lfe_stage.txt || { echo "FAIL logic power of lfe_stage C0: no verdict"; status=1; }; \
 	exit $$status
 
-# each must fail: a top whose partition pins are clocked late, a power report with an
-# instance file cut short, and A0's logic power set against itself
+# a buffet SRAM whose gate is held open changes no port, so the partition's workload run on
+# the C0 RTL must stop on the wrapper's assertion
+c0_stage_files = $(addprefix $(check_root)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(check_root)/designs/lfe_stage_c0.json))
+c0_gate_out = $(c0_check_out)/sram_gate_open
+.PHONY: c0-gate-open-run
+c0-gate-open-run:
+	@mkdir -p $(c0_gate_out)
+	@sed -f $(check_root)/tests/cases/c0_sram_gate_open.sed $(check_root)/rtl/lib/sram_128x64.sv > $(c0_gate_out)/sram_128x64.sv
+	@! cmp -s $(check_root)/rtl/lib/sram_128x64.sv $(c0_gate_out)/sram_128x64.sv
+	@cd $(c0_gate_out) && $(check_run) poppy sim --threads $(CHECK_THREADS) --top lfe_stage_tb --timescale 1ns/1ps -D LFE_C0 \
+	  $(patsubst $(check_root)/rtl/lib/sram_128x64.sv,$(c0_gate_out)/sram_128x64.sv,$(c0_stage_files)) \
+	  $(check_rtl_models) $(check_root)/tb/lfe_ref_pkg.sv $(check_root)/tb/stage/lfe_stage_tb.sv +test=workload \
+	  > sim.log 2>&1; \
+	if grep -q 'sram_clocked_only_on_access' sim.log; then echo "FAIL SRAM gate assertion: $$(grep -c 'sram_clocked_only_on_access' sim.log) firings"; exit 1; \
+	elif grep -q 'BENCH PASS' sim.log; then echo "PASS SRAM gate assertion: the run passed"; \
+	else echo "FAIL run: no verdict, see $(c0_gate_out)/sim.log"; exit 1; fi
+
+# each must fail: a buffet SRAM gate held open, a top whose partition pins are clocked
+# late, a power report with an instance file cut short, and A0's logic power set against
+# itself
 c0-checks-bad: check_out = $(c0_check_out)
 c0-checks-bad:
+	$(call check_expect_fail,c0_sram_gate_open,$(MAKE) --no-print-directory -C $(check_root) c0-gate-open-run,SRAM gate assertion)
 	$(call check_expect_fail,clock_tree_stage_pin_late,cd $(c0_check_out) && \
 	  DAMAGE=$(ROOT)/tests/cases/clock_tree_stage_pin_late.tcl $(call c0_check_clock,lfe_top,SS),partition pins)
 	@rm -rf $(c0_check_out)/power_short && mkdir -p $(c0_check_out)/power_short/power $(c0_check_out)/power_short/layout

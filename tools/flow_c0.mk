@@ -16,7 +16,9 @@ lfe_stage_c0_restarts = $(lfe_stage_restarts) 2_4_floorplan_pdn
 
 $(eval $(call pnr_level,lfe_stage_c0))
 
-lfe_stage_c0_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 60 -sink_clustering_max_diameter 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+# A0's tree settings. With HS's (60 ps of slew over clusters at most 30 um across) the
+# latest registers came 1.3 ps later.
+lfe_stage_c0_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
 
 lfe_stage_c0_4_1_cts = $(ROOT)/flow/scripts/cts_prepare_c0.tcl $(ROOT)/flow/scripts/cts_finish_c0.tcl \
                        $(ROOT)/flow/scripts/clock_tree_c0.tcl
@@ -82,9 +84,11 @@ lfe_top_c0_restarts = $(lfe_top_restarts)
 $(eval $(call pnr_level,lfe_top_c0))
 
 lfe_top_c0_stage_views = $(addprefix $(lfe_stage_c0_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
+# The top's tree is built without BUFx4, whose chains of small balancing buffers made the
+# latest free registers 46 ps later than A0's.
 lfe_top_c0_flow += STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_c0_views)/lfe_stage_slow.lib \
                    STAGE_FAST_LIB=$(lfe_stage_c0_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_c0_results)/6_final.gds \
-                   CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
+                   CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
 
 $(lfe_top_c0_pnr)/stamps/2_1_floorplan: $(lfe_top_c0_stage_views)
 
@@ -126,3 +130,18 @@ lfe_top_c0-picture:
 # everything that the C0 sign-off of both levels reads
 .PHONY: c0-build
 c0-build: synth-lfe_stage_c0 synth-lfe_top_c0 lfe_stage_c0-views lfe_top_c0-final
+
+# setup and hold by path class against the C0 constraints, the gates' enables first, on a
+# saved step (STEP=3_place, 4_cts, 5_1_grt or 6_final; estimated wires before 6_final)
+# $(1) level, $(2) flow command
+c0_grade_run = GRADE_DB=$(STEP) GRADE_SDC=$(ROOT)/constraints/$(1)_c0.sdc GRADE_GATES=1 $(2) command \
+	OR_ARGS="-exit $(ROOT)/flow/scripts/grade_timing.tcl" > $(ROOT)/build/$(1)_c0/classes_$(STEP).log 2>&1 \
+	|| { tail -20 $(ROOT)/build/$(1)_c0/classes_$(STEP).log; exit 1; }; \
+	grep -E '^(grade|class)' $(ROOT)/build/$(1)_c0/classes_$(STEP).log | sed 's/^/c0 /'
+
+.PHONY: lfe_stage_c0-classes lfe_top_c0-classes
+lfe_stage_c0-classes:
+	@$(call c0_grade_run,lfe_stage,$(lfe_stage_c0_flow))
+
+lfe_top_c0-classes:
+	@$(call c0_grade_run,lfe_top,$(lfe_top_c0_flow))
