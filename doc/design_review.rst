@@ -4,9 +4,9 @@ Design review
 The plan of Dalibarda-LFE was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Each row below gives a failing case, its
 severity, the fix now in the specification, and the test or run that exercises it.
-Rows R1 to R15 and S1 to S5 come from two reviews of the plan. Rows from R16 on were
-found in the plan's derivations. Testbench runs are named by their ``+test=``
-argument.
+Rows R1 to R15 and S1 to S5 come from two reviews of the plan, and rows C1 to C5 from
+the review of revision C0. Rows R16 to R21 were found in the plan's derivations.
+Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,53 @@ argument.
        freeze.
      - ``+test=errors`` of the partition bench, shrink beyond capacity after a completed
        strip; ``rtl_freeze`` record in runs
+   * - C1
+     - A 1x1 layer of 16 channels fed at one word a cycle: a read of bank 0 every 8
+       cycles holds back a fill, the two-word write buffer stays full, and a later fill
+       finds no place, so a word is lost.
+     - serious as stated, no fault in the design
+     - None needed. The plan had left out the rule of S1: when the buffer is full the
+       write takes the bank and the read waits a cycle. An SRAM gate's enable is the
+       macro's chip enable itself, so the gate is open for that write as for every
+       access.
+     - ``+test=protocol`` of both benches with a full buffet and a 1x1 layer at full
+       rate, on C0's RTL (bench) and final netlist (gate simulation) in C0's sign-off;
+       assertion ``bank_enable_is_access`` in every run
+   * - C2
+     - The plan gave 1.35 pJ per clock edge and 19.8 mW for seven SRAMs. Charged once a
+       cycle, seven views draw 9.45 mW, the logic is then 19 mW, and the partition ends
+       near 31 mW against its 28.7 mW limit.
+     - serious until resolved
+     - The views charge 1.345 pJ on the rise and again on the fall, 2.69 mW of internal
+       power per macro at 1.0 GHz, which A0's run confirms (19.8 mW of SRAM views,
+       12.5 mW added, 8.7 mW of standard cells). The budget of section Revision C0 uses
+       this split.
+     - power table by group of A0 and C0 from the sign-off runs, in the C0 run record
+   * - C3
+     - The block limit of 133.5 mW would never bind at the top if the top counted only
+       its own cells.
+     - not a fault
+     - None. The top's workload power counts each partition at its own run's power
+       (A0: 190.7 = 4 x 41.0 + 26.7 mW), which leaves 18.7 mW for the top's own cells
+       and staging SRAMs with four partitions at their limit.
+     - the top's sign-off power figure and the record's split of it
+   * - C4
+     - If logic power were the total less only the fixed 12.5 mW, the SRAM gates alone
+       would cut it by more than half, and the 10% target would show nothing about
+       register gating.
+     - minor
+     - Logic power is the power of the standard cells alone, with every power of the
+       macro instances left out.
+     - ``make c0-power``: A0's and C0's logic power from the sign-off runs, held to a
+       10% cut
+   * - C5
+     - A fault that holds an SRAM gate open keeps A0's port behaviour, so the released
+       benches cannot catch it.
+     - minor
+     - Each gated SRAM wrapper asserts ``sram_clocked_only_on_access``. The locked
+       benches stay unchanged.
+     - mutants of C0's RTL in its sign-off; ``make c0-checks-bad`` holds a buffet SRAM's
+       gate open and requires the workload run to stop on the assertion
 
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.

@@ -1242,8 +1242,79 @@ still waits for the read address (``head`` plus the offset, wrapped at 768), its
 with the buffered addresses and the bank decode. Forming the address a cycle ahead would
 need a second copy of the head and offset arithmetic kept in step with ``window_seq``,
 so it is not done. The rest of this margin is left to layout, which places each SRAM
-gate beside its macro. Every gated sink, SRAM clock pins included, lies within the
-insertion windows of section Clock insertion.
+gate beside its macro. Every gated sink, SRAM clock pins included, must lie within the
+insertion windows below.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget by group follows from A0's workload run and the access rates of section Line
+buffet. In A0's 3x3 workload each buffet bank is accessed in fewer than one cycle in eight
+and the weight store in nearly every busy cycle, the result set loads once a pixel, the
+requantizer works 16 of every 144 cycles and the weight store's write registers and the
+configuration load only while the stage is idle.
+
+.. list-table:: Partition power by group at TT (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - group
+     - A0, measured
+     - C0, budget
+     - saving from
+   * - macro: specification's figure
+     - 12.5
+     - 12.5
+     -
+   * - macro: SRAM views
+     - 19.8
+     - 4.5
+     - SRAM gates
+   * - sequential
+     - 4.3
+     - 2.8
+     - register gates
+   * - clock
+     - 1.6
+     - 1.2
+     - trees behind the gates
+   * - combinational
+     - 2.8
+     - 2.8
+     -
+   * - total
+     - 41.0
+     - 23.8
+     - limit 28.7
+   * - logic power (sequential, clock, combinational)
+     - 8.7
+     - 6.8
+     - limit 7.8
+
+Leakage of the standard cells is 0.013 mW at TT in A0, so a change of threshold voltage
+cannot move the figure. At the top the four staging SRAMs are accessed as pixels arrive
+and features leave, and the budget is 4 x 23.8 + 10.0 for the staging SRAMs'
+specification figure + 2.0 for their views + 4.5 for the top's cells, 111.7 mW against
+the limit of 133.5 mW.
+
+Clock trees and windows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 keeps the insertion windows of A0 and HS. The partition's registers and SRAM clock
+pins are planned at 120 to 180 ps from its ``clk_core`` pin at SS, early to late, and
+every ``clk_core`` sink of the block at 230 to 320 ps from the top's port. The window of
+the partition pins is derived from the plan before layout, as 230 ps less the earliest
+planned insertion to 320 ps less the latest: 110 to 140 ps. The top's own check holds the
+four pins to it, whatever the partition's tree turns out to be.
+
+Each tree is built from the gates outward. In the partition the lane array's gate and the
+result set's gate are split in layout into copies of the same enable, each beside at
+most 256 of its registers, so that no gate needs more than one buffer level below it.
+Each SRAM gate is placed beside its macro and fed from a free tree net three buffers
+above the registers' nets. At the top the register gates stay on the root, where the tree
+builder balances their branches with the free registers and the partitions, and each
+staging SRAM gate is fed through a buffer of its own from a net three levels above the
+registers.
 
 Checks
 ~~~~~~

@@ -79,3 +79,30 @@ rebuilt from the changed RTL.
        mid-pixel and a wrong word left on the down link; the partition bench's
        shrink-beyond-capacity case failed on the frozen RTL with ``dn word 1 (pixel 1,
        word 0): 000000001a18ff16, expected 0000000011effe0a``
+
+Revision C0
+-----------
+
+Revision C0 changes the RTL of both levels under the define ``LFE_C0``, whose default is
+A0's structure; A0's netlists of both levels synthesize byte-identical to the released
+ones from the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - a clock gate in front of every SRAM, inside its wrapper, enabled by the chip
+       enable, with the assertion ``sram_clocked_only_on_access``
+     - A0's power report (runs, Revision C0): the seven partition SRAM views drew
+       19.8 of the partition's 41.0 mW and the four staging views 11.3 mW, charged on
+       every clock edge whatever the accesses; review row C5 asks for the assertion
+   * - clock gates on the register groups that load rarely, at both levels
+     - the same report: the requantizer's flops drew 0.870 mW while working 16 of 144
+       cycles, the weight store's write registers 0.290 mW while loading only when idle,
+       the result set loads once a pixel
+   * - bank enables of ``buffet_ctrl`` formed without the blocking and drain decisions,
+       with the assertion ``bank_enable_is_access``
+     - the SRAM gate's enable is checked at the gate's clock pin, earlier than the
+       macro's, and the bank select was the partition's worst class at 909 ps
