@@ -4,7 +4,7 @@
 c0_check_out = $(ROOT)/build/lfe_stage_c0/checks
 c0_lefs = $(check_kit)/lef/asap7_tech_1x_201209.lef $(eco_kit_lefs) $(lfe_stage_c0_views)/lfe_stage.lef
 c0_results_lfe_stage = $(lfe_stage_c0_results)
-c0_results_lfe_top = $(lfe_top_c0_results)
+c0_results_lfe_top = $(lfe_top_c0_eco_results)
 c0_netlists_lfe_stage = $(c0_results_lfe_stage)/6_final.v
 c0_netlists_lfe_top = $(c0_results_lfe_top)/6_final.v $(c0_results_lfe_stage)/6_final.v
 
@@ -114,4 +114,4 @@ c0-checks-bad:
 	$(call check_expect_fail,power_instances_short,python3 $(ROOT)/scripts/power_report.py \
 	  --run $(c0_check_out)/power_short --top lfe_stage,no line)
 	$(call check_expect_fail,logic_power_unchanged,python3 $(ROOT)/scripts/power_report.py \
-	  --run $(ROOT)/build/signoff/lfe_stage --top lfe_stage --name "lfe_stage A0" --against $(ROOT)/build/signoff/lfe_stage,logic power)
+	  --run $(C0_POWER_BASE) --top lfe_stage --name "lfe_stage A0" --against $(C0_POWER_BASE),logic power)

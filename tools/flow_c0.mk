@@ -124,12 +124,56 @@ lfe_top_c0-timing:
 
 .PHONY: lfe_top_c0-picture
 lfe_top_c0-picture:
-	cd $(lfe_top_c0_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef \
-	  IMAGE_DEF=$(lfe_top_c0_results)/6_final.def IMAGE=$(ROOT)/build/lfe_top_c0/routed.png $(OPENROAD_RUN) $(ROOT)/flow/top/image.tcl
+	cd $(lfe_top_c0_eco_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef \
+	  IMAGE_DEF=$(lfe_top_c0_eco_results)/6_final.def IMAGE=$(ROOT)/build/lfe_top_c0/routed.png $(OPENROAD_RUN) $(ROOT)/flow/top/image.tcl
+
+# closing ECO of the top
+# As in HS, loads at the end of long wires over the partitions read up to 97 ps at
+# sign-off after the flow's own repairs, against the 90 ps limit, so the routed top gets
+# the rounds of the B0 ECO script against the C0 constraints: a buffer beside each such
+# load from 58 ps on, then hold and setup repair of what changed. The clock tree, pins and
+# outline stay.
+lfe_top_c0_eco         = $(ROOT)/build/lfe_top_c0/eco
+lfe_top_c0_eco_start   = $(lfe_top_c0_eco)/start
+lfe_top_c0_eco_pnr     = $(lfe_top_c0_eco)/pnr
+lfe_top_c0_eco_results = $(lfe_top_c0_eco_pnr)/results/asap7/lfe_top_c0/base
+lfe_top_c0_eco_logs    = $(lfe_top_c0_eco_pnr)/logs/asap7/lfe_top_c0/base
+lfe_top_c0_eco_reports = $(lfe_top_c0_eco_pnr)/reports/asap7/lfe_top_c0/base
+lfe_top_c0_eco_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                         DESIGN_CONFIG=$(ROOT)/flow/lfe_top_c0/config.mk WORK_HOME=$(lfe_top_c0_eco_pnr) \
+                         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_CORES) \
+                         STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_c0_views)/lfe_stage_slow.lib \
+                         STAGE_FAST_LIB=$(lfe_stage_c0_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_c0_results)/6_final.gds
+
+$(lfe_top_c0_eco_start)/6_final.odb: $(lfe_top_c0_results)/6_final.odb
+	mkdir -p $(@D)
+	cp $(addprefix $(lfe_top_c0_results)/6_final.,def spef v sdc) $(@D)/
+	cp $< $@
+
+$(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_c0.sdc
+	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
+	mkdir -p $(@D) $(lfe_top_c0_eco_logs) $(lfe_top_c0_eco_reports)
+	ECO_START=$< ECO_SPEF=$(lfe_top_c0_eco_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
+	  ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
+	  $(lfe_top_c0_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/b0.tcl" \
+	  > $(lfe_top_c0_eco_logs)/6_eco.log 2>&1 || (tail -30 $(lfe_top_c0_eco_logs)/6_eco.log; rm -f $@; false)
+	cp $(lfe_top_c0_eco_start)/6_final.sdc $(@D)/6_final.sdc
+	@grep '^eco ' $(lfe_top_c0_eco_logs)/6_eco.log
+	@last=$$(grep 'Number of violations' $(lfe_top_c0_eco_logs)/6_eco.log | tail -1); \
+	case "$$last" in *"violations = 0.") echo "lfe_top C0: routed without violations";; \
+	  *) echo "lfe_top C0: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
+
+$(lfe_top_c0_eco_results)/6_final.gds: $(lfe_top_c0_eco_results)/6_final.odb
+	$(lfe_top_c0_eco_flow) do-gds > $(lfe_top_c0_eco_logs)/6_gds.log 2>&1 || (tail -20 $(lfe_top_c0_eco_logs)/6_gds.log; false)
+	test -s $@
+
+.PHONY: lfe_top_c0-eco
+lfe_top_c0-eco: $(lfe_top_c0_eco_results)/6_final.gds
 
 # everything that the C0 sign-off of both levels reads
 .PHONY: c0-build
-c0-build: synth-lfe_stage_c0 synth-lfe_top_c0 lfe_stage_c0-views lfe_top_c0-final
+c0-build: synth-lfe_stage_c0 synth-lfe_top_c0 lfe_stage_c0-views lfe_top_c0-final lfe_top_c0-eco
 
 # setup and hold by path class against the C0 constraints, the gates' enables first, on a
 # saved step (STEP=3_place, 4_cts, 5_1_grt or 6_final; estimated wires before 6_final)

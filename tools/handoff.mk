@@ -51,5 +51,5 @@ handoff-lfe_top-hs: lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco
 handoff-lfe_stage-c0: lfe_stage_c0-views
 	$(call handoff_views,lfe_stage,c0,$(lfe_stage_c0_flow),$(lfe_stage_c0_results)/6_final.odb,$(lfe_stage_c0_results)/6_final.gds,$(ROOT)/constraints/lfe_stage_c0.sdc,)
 
-handoff-lfe_top-c0: lfe_stage_c0-views lfe_top_c0-final
-	$(call handoff_views,lfe_top,c0,$(lfe_top_c0_flow),$(lfe_top_c0_results)/6_final.odb,$(lfe_top_c0_results)/6_final.gds,$(ROOT)/constraints/lfe_top_c0.sdc,$(lfe_stage_c0_views)/lfe_stage_typical.lib)
+handoff-lfe_top-c0: lfe_stage_c0-views lfe_top_c0-final lfe_top_c0-eco
+	$(call handoff_views,lfe_top,c0,$(lfe_top_c0_eco_flow),$(lfe_top_c0_eco_results)/6_final.odb,$(lfe_top_c0_eco_results)/6_final.gds,$(ROOT)/constraints/lfe_top_c0.sdc,$(lfe_stage_c0_views)/lfe_stage_typical.lib)
