@@ -124,7 +124,7 @@ signoff-c0: tools-check synth lfe_stage-views lfe_top-final
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory c0-checks C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
-	$(MAKE) --no-print-directory c0-checks-bad || status=1; \
+	$(MAKE) --no-print-directory c0-checks-bad C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
 	exit $$status
 
 .PHONY: build-folder

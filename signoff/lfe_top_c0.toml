@@ -2,11 +2,11 @@ include = "signoff/lfe_top_c0.limits.toml"
 design = "designs/lfe_top_c0.json"
 
 # C0 of the top is synthesized from the RTL with the clock gates of LFE_C0 and laid out
-# on the partition's C0 views.
+# on the partition's C0 views. The layout is the routed top after its closing ECO.
 [files]
 synth = "build/lfe_top_c0/synth/synth.v"
-def = "build/lfe_top_c0/pnr/final.def"
-gds = "build/lfe_top_c0/pnr/final.gds"
+def = "build/lfe_top_c0/eco/pnr/results/asap7/lfe_top_c0/base/6_final.def"
+gds = "build/lfe_top_c0/eco/pnr/results/asap7/lfe_top_c0/base/6_final.gds"
 
 [[mode]]
 name = "func"
