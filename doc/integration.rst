@@ -647,6 +647,59 @@ the partition falls from 0.91% to 0.33%, because HS keeps the partition's edge r
 of cells that draw current, and the top's rises from 1.33% to 1.48%. Together they use
 1.81% of the 3% requirement, which leaves 1.19% for the chip grid above the M7 pins.
 
+Revision C0
+-----------
+
+C0 is the block at 1.0 GHz with clock gates in front of every SRAM and of the register
+groups that load rarely (Design specification, section Revision C0). It is a drop-in for
+A0 and B0: the outline, the LEF abstract's pins, the signal and supply pins and the
+chip's connection to the M7 straps are A0's, and the C0 sign-off of both levels holds
+outline, ports, pins and pin order to A0's DEF. The port budgets are A0's, with B0's
+10 ps of hold uncertainty and 90 ps of transition on every net. C0 has its own GDS,
+netlist, parasitics and timing views, built by ``make handoff`` into
+``build/handoff/lfe_stage_c0`` and ``build/handoff/lfe_top_c0``.
+
+No gate is visible at a port: every port behaves in each cycle as in A0, and the
+released testbenches pass on C0. The gates follow these port conditions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - port condition
+     - registers and SRAMs clocked
+   * - ``wgt_tvalid`` high, or a weight beat held in the skid buffer
+     - the weight loader's skid buffer and write port, and the weight bus registers of
+       the addressed stage in the cycle of each write
+   * - a pixel accepted on ``pix_tvalid`` and ``pix_tready``, or pixel words queued
+     - the pixel path registers, and each pixel staging SRAM in the cycles of its
+       accesses
+   * - features waiting for ``feat_tready``
+     - the feature queue, and each feature staging SRAM in the cycles of its accesses
+   * - a start taken from the register port
+     - the configuration copy in ``clk_core`` and the stages' configuration registers
+   * - none (all other cycles)
+     - the top's data and credit links, configuration bus and window controller, which
+       stay on the free clock
+
+In shift mode every register gate is held open by ``scan_en``, while each SRAM gate
+stays on its macro's chip enable. A tester that shifts the chains sees the SRAMs
+accessed only where the shifting data selects them.
+
+The Liberty views of the C0 top carry the C0 layout's arcs, written without the
+constraints' driving cell as in A0. Every ``clk_core`` sink of the block, the partition
+registers and the staging SRAMs included, is clocked between 242.0 and 314.9 ps from
+the block's clock pin at SS (A0: 234.8 to 305.8 ps), so a partner of the stream ports
+that is clocked at A0's arrival sees up to 9 ps more skew, which the port budgets leave
+to integration as in A0.
+
+The workload's power at TT falls from 190.7 mW in A0 to the figure in the README's
+targets table for the whole block, each partition drawing 22.5 mW against A0's 41.0 mW.
+The SRAM views charge on every clock edge that they see, so the saving of the SRAM gates
+is what the kit's views give; a production macro that draws less while deselected saves
+less. The static drop of the partition is 0.21% and that of the top is given in the
+README, within the share of the 3% requirement that A0 leaves to each level.
+
 Estimates
 ---------
 
@@ -680,7 +733,7 @@ arrivals and use no SRAM timing arc.
 Hand-off views
 --------------
 
-Each level is delivered in each revision (A0, B0) and in grade HS as the views listed
+Each level is delivered in each revision (A0, B0, C0) and in grade HS as the views listed
 in the README under Hand-off: the routed database, the GDS, the LEF abstract, Liberty views at SS, TT and FF,
 the netlist, SPEF at each extraction corner and the SDC of each mode (``func`` and
 ``shift``). The top's GDS holds the partitions' layout. The kit's SRAM macros have no

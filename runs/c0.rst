@@ -170,3 +170,145 @@ What the report shows:
 - Leakage of the standard cells at TT is 0.013 mW, so a change of threshold voltage can
   recover almost nothing of the measured figure. The repair buffers of the layout
   (``rebuffer`` cells, 3,567 of them) draw 0.971 mW, a third of the combinational power.
+
+Recovery steps
+--------------
+
+The steps below went into one RTL revision and one layout flow, so their gains are read
+from the groups and blocks of the C0 partition's sign-off run in the closing run, against
+A0's, and not from a run of each step alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 30 14
+
+   * - step
+     - cause in A0's report
+     - fix
+     - gain at TT
+   * - SRAM gates
+     - each SRAM view charges on every clock edge (16.9 mW in the buffet's six, 2.9 mW
+       in the weight store's)
+     - a gate in each SRAM wrapper on the chip enable
+     - SRAM views 19.80 to 4.02 mW; buffet 16.93 to 1.17 mW, weight store 2.88 to
+       2.85 mW (read in nearly every busy cycle)
+   * - register gates
+     - flops that load rarely clocked every cycle: requantizer 0.870 mW, weight-store
+       write registers 0.290 mW, configuration 0.159 mW, link data, buffet and window
+       holding registers
+     - 10 register gates (section Revision C0 of the specification)
+     - flops 4.27 to 2.36 mW; requantizer 0.870 to 0.085, weight store 0.290 to 0.036,
+       configuration 0.159 to 0.008, buffet control 0.299 to 0.060
+   * - tree from the gates outward
+     - the trees below the two A0 gates set the depth of the whole tree
+     - the lane and result-set gates split into copies beside their registers, SRAM
+       gates hung on the free tree
+     - clock 1.60 to 1.05 mW
+   * - buffet bank enables
+     - an SRAM gate's enable is checked at the gate's clock pin
+     - enables formed without the blocking and drain decisions
+     - timing only: the SRAM gates' enables meet setup by more than 100 ps
+   * - threshold voltage
+     - standard-cell leakage 0.013 mW at TT (0.019 mW in C0)
+     - not changed: a swap back to RVT can gain at most that figure
+     - none
+   * - downsizing of repair buffers
+     - ``rebuffer`` cells 0.971 mW of A0's 2.824 mW of combinational power
+     - not done in this closing run
+     - combinational 2.82 to 2.58 mW without it
+
+Closing run
+-----------
+
+One ``make signoff-c0`` from a clean checkout of commit abdf092, with ``build/`` a fresh
+link, built A0's layouts (which C0 is held against), C0 of both levels from the sources
+and the top's closing ECO, ran A0's partition power, signed off both C0 configurations
+with ``--record`` and ran C0's own checks: 58 minutes of wall time. Verdicts: SIGNOFF PASS
+for ``lfe_stage_c0`` (29 passed) and ``lfe_top_c0`` (30 passed). make exited 2 on the two
+own clock checks listed below; every failing case failed as it must.
+
+.. list-table:: Power by group at TT, A0 and C0 (mW)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group
+     - partition A0
+     - partition C0
+     - top A0
+     - top C0
+   * - clock
+     - 1.598
+     - 1.047
+     - 1.848
+     - 1.178
+   * - sequential
+     - 4.269
+     - 2.358
+     - 3.547
+     - 1.481
+   * - combinational
+     - 2.824
+     - 2.575
+     - 0.045
+     - 0.054
+   * - macro (with added macro power and partitions)
+     - 32.301
+     - 16.521
+     - 185.244
+     - 100.639
+   * - leakage (within the groups above)
+     - 0.915
+     - 0.921
+     - 0.531
+     - 0.541
+   * - logic power (standard cells)
+     - 8.690
+     - 5.980 (-31.2%)
+     - 5.440
+     - 2.714
+   * - total
+     - 40.991
+     - 22.501 (limit 28.7)
+     - 190.684
+     - 103.353 (limit 133.5)
+
+Other figures of the closing run: setup at SS +39.4 ps (partition) and +46.4 ps (top),
+hold at FF with 10 ps uncertainty +12.6 and +9.1 ps, static IR drop 0.21% and 0.73%,
+clock skew 20.5 and 30.5 ps, coverage 100/100% and 98.9/98.5%, mutants 28 of 30 and 18 of
+20 (partition), 29 of 30 and 17 of 20 (top), cells 15,176 synthesized and 21,606 placed
+(partition), 10,371 and 20,820 (top), utilization 53.7%, SLVT 5.3% and 4.0%, hold buffers
+1.65% and 3.12% of cell area, channels 10.03 um, flat timing setup +39.0 ps and hold
++8.0 ps, scan shift of every chain, four-state reset check passed. The top's closing ECO
+split 152, 67, 2 and 1 long wires in four rounds and left no pin over 90 ps.
+
+Clock trees
+-----------
+
+The partition's tree meets its window but for 0.5 ps: 128.1 to 180.5 ps at SS, the
+latest sinks being lane 14's accumulators, and the SRAM clock pins 128.1 to 158.8 ps.
+With one gate for the lane array, its three buffer levels set the depth of the whole
+tree (registers up to 195 ps, SRAMs up to 213 ps by the estimate after the tree). The
+lane and result-set gates are therefore split into copies, and each SRAM gate is hung on
+the free tree. Three further structures were tried and were later: the latest gated
+groups fed a level higher (127.2 to 193.2 ps), HS's tree settings (126.2 to 181.8 ps),
+and the link groups' gates hung after the tree (123.7 to 183.9 ps).
+
+At the top, every clk_core sink lies within 242.4 to 317.6 ps. The tree builder's own
+balance of the register gates, with BUFx4 in its list, put the gated registers near
+365 ps by the estimate; without BUFx4 they came level with the free registers. The
+partition pins' window of 110 to 140 ps, derived before layout from the partition's
+planned insertion, is missed: 110.4 to 145.8 ps after the closing ECO. Both misses stand
+in ``signoff/pending``.
+
+What failed or went unchecked
+-----------------------------
+
+- Own clock checks: the partition's latest registers at 180.5 ps (window 180 ps) and the
+  partition pins at up to 145.8 ps (window 140 ps), listed.
+- Downsizing of repair buffers and a Vt swap were not run: the targets are met without
+  them, and standard-cell leakage at TT is 0.019 mW.
+- The enable timing classes were read on the trial layouts only (setup of every SRAM and
+  register gate enable more than 100 ps from failing, hold 43.6 ps at the least); they
+  were not rerun on the closing run's layouts.
+- The release run of 1.2 (all eight configurations with ``--release``), the hand-off
+  views of C0 and the layout pictures of the closing run are not yet made.

@@ -386,3 +386,7 @@ uncertainty, and the DRC count is sign-off's.
 
 The project's own checks are recorded in Own checks, and the first synthesis of both
 levels in First synthesis.
+
+Revision C0's closing run, ``make signoff-c0`` from a clean checkout of commit abdf092,
+is recorded in ``runs/c0.rst``, with its figures in ``runs/signoff.csv`` under
+``lfe_stage_c0`` and ``lfe_top_c0``.

@@ -25,6 +25,19 @@ lfe_stage_b0,setup_slack_ns,0.039121
 lfe_stage_b0,synth_cells,14494
 lfe_stage_b0,timed_endpoints,13010
 lfe_stage_b0,wire_length_um,117773
+lfe_stage_c0,bench_cycles_per_pixel,144
+lfe_stage_c0,cell_area_um2,2878.06
+lfe_stage_c0,core_area_um2,12101.8
+lfe_stage_c0,die_area_um2,12254.9
+lfe_stage_c0,excepted_endpoints,0
+lfe_stage_c0,exceptions,2
+lfe_stage_c0,hold_slack_ns,0.012622
+lfe_stage_c0,period_ns,1
+lfe_stage_c0,power_mw,22.5008
+lfe_stage_c0,setup_slack_ns,0.039432
+lfe_stage_c0,synth_cells,15176
+lfe_stage_c0,timed_endpoints,13056
+lfe_stage_c0,wire_length_um,120873
 lfe_stage_hs,bench_cycles_per_pixel,144
 lfe_stage_hs,cell_area_um2,2904.74
 lfe_stage_hs,core_area_um2,12101.8
@@ -66,6 +79,20 @@ lfe_top_b0,setup_slack_ns,0.119788
 lfe_top_b0,synth_cells,10361
 lfe_top_b0,timed_endpoints,16036
 lfe_top_b0,wire_length_um,272945
+lfe_top_c0,bench_cycles_per_pixel,144
+lfe_top_c0,cell_area_um2,2817.03
+lfe_top_c0,core_area_um2,171258
+lfe_top_c0,die_area_um2,173093
+lfe_top_c0,excepted_endpoints,908
+lfe_top_c0,exceptions,10
+lfe_top_c0,hold_slack_ns,0.009145
+lfe_top_c0,max_delays_ns,1
+lfe_top_c0,period_ns,1
+lfe_top_c0,power_mw,103.353
+lfe_top_c0,setup_slack_ns,0.046409
+lfe_top_c0,synth_cells,10371
+lfe_top_c0,timed_endpoints,16060
+lfe_top_c0,wire_length_um,272463
 lfe_top_hs,bench_cycles_per_pixel,144
 lfe_top_hs,cell_area_um2,2843.1
 lfe_top_hs,core_area_um2,171258
