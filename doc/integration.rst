@@ -688,17 +688,17 @@ accessed only where the shifting data selects them.
 
 The Liberty views of the C0 top carry the C0 layout's arcs, written without the
 constraints' driving cell as in A0. Every ``clk_core`` sink of the block, the partition
-registers and the staging SRAMs included, is clocked between 242.0 and 314.9 ps from
+registers and the staging SRAMs included, is clocked between 242.4 and 317.6 ps from
 the block's clock pin at SS (A0: 234.8 to 305.8 ps), so a partner of the stream ports
-that is clocked at A0's arrival sees up to 9 ps more skew, which the port budgets leave
+that is clocked at A0's arrival sees up to 12 ps more skew, which the port budgets leave
 to integration as in A0.
 
-The workload's power at TT falls from 190.7 mW in A0 to the figure in the README's
-targets table for the whole block, each partition drawing 22.5 mW against A0's 41.0 mW.
+The workload's power at TT falls from 190.7 mW in A0 to 103.4 mW for the whole block,
+each partition drawing 22.5 mW against A0's 41.0 mW (closing run at abdf092).
 The SRAM views charge on every clock edge that they see, so the saving of the SRAM gates
 is what the kit's views give; a production macro that draws less while deselected saves
-less. The static drop of the partition is 0.21% and that of the top is given in the
-README, within the share of the 3% requirement that A0 leaves to each level.
+less. The static drop is 0.21% in the partition and 0.73% at the top, within the share of the
+3% requirement that A0 leaves to each level.
 
 Estimates
 ---------
