@@ -310,5 +310,17 @@ What failed or went unchecked
 - The enable timing classes were read on the trial layouts only (setup of every SRAM and
   register gate enable more than 100 ps from failing, hold 43.6 ps at the least); they
   were not rerun on the closing run's layouts.
-- The release run of 1.2 (all eight configurations with ``--release``), the hand-off
-  views of C0 and the layout pictures of the closing run are not yet made.
+- The release run of 1.2 (all eight configurations with ``--release``) and the hand-off
+  views of C0 are not yet made.
+
+Pictures
+--------
+
+The routed layouts of the closing run, drawn by ``make lfe_stage_c0-route-image`` and
+``lfe_top_c0-picture`` on its build.
+
+.. image:: c0_stage_final.png
+   :width: 120
+
+.. image:: c0_top_final.png
+   :width: 240
