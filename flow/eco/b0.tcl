@@ -85,8 +85,15 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+# The tree's cells are also locked in place for the whole ECO: with dont_touch alone, a
+# leaf buffer of a gated branch was moved one site in the C0 top's first round.
+set tree_placed {}
 foreach inst $tree_cells {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend tree_placed $inst
+    }
 }
 puts "eco clock tree: [llength $tree_cells] cells kept"
 
@@ -312,7 +319,15 @@ proc eco_round {round} {
             continue
         }
         if {[$net getSigType] eq "CLOCK"} {
-            error "clock net $name was changed"
+            set before [expr {[dict exists $start_nets $name] ? [dict get $start_nets $name] : {}}]
+            set moved {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $start_cells [$inst getName]] && [dict get $start_cells [$inst getName]] ne [state_of $inst]} {
+                    lappend moved "[$inst getName]: [dict get $start_cells [$inst getName]] -> [state_of $inst]"
+                }
+            }
+            error "clock net $name was changed: pins before {$before}, now {[pins_of $net]}, cells changed {$moved}"
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -399,6 +414,9 @@ report_checks -path_delay max -corner slow -format end -group_path_count 5 -digi
 report_state result
 
 # database, DEF and netlist of the result
+foreach inst $tree_placed {
+    $inst setPlacementStatus PLACED
+}
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 set physical {}
