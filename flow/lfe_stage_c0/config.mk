@@ -11,6 +11,15 @@ export LFE_STAGE_SDC = $(STAGE_ROOT)/constraints/lfe_stage_c0.sdc
 # floorplan
 export PRE_FLOORPLAN_TCL = $(STAGE_SCRIPTS)/clock_gates_c0.tcl
 
+# spare cells
+# Groups stand on a 20 um grid over the rows, and more where a point of the rows is
+# farther than 15 um from every group. They are fixed after global placement, ahead of the
+# placement's repair and legalization, which move the logic clear of them.
+export PRE_RESIZE_TCL       = $(STAGE_SCRIPTS)/spares.tcl
+export LFE_SPARE_PITCH      = 20
+export LFE_SPARE_REACH      = 15
+export LFE_SPARE_CLEARANCE  = 2
+
 # placement
 # Repairs aim a fifth under the 90 ps transition limit, because extracted wires read
 # slower than the placement estimate.
@@ -22,5 +31,9 @@ export SLEW_MARGIN = 20
 export PDN_TCL = $(STAGE_SCRIPTS)/pdn_hs.tcl
 
 # clock tree
+# Hold is repaired to 10 ps past the constraints' own 10 ps, not 15 as in A0: with the
+# spare cells the hold buffers of a 15 ps margin took the partition over 54%, and C0's
+# partition and flat hold came out 12.6 and 8.0 ps over zero at that margin.
+export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL  = $(STAGE_SCRIPTS)/cts_prepare_c0.tcl
 export POST_CTS_TCL = $(STAGE_SCRIPTS)/cts_finish_c0.tcl

@@ -14,6 +14,17 @@ export LFE_TOP_SDC = $(project_root)/constraints/lfe_top_c0.sdc
 export PRE_IO_PLACEMENT_TCL = $(top_scripts)/pins_hs.tcl
 export LFE_A0_PINS = $(project_root)/build/lfe_top/pnr/results/asap7/lfe_top/base/3_2_place_iop.tcl
 
+# spare cells
+# Groups stand on a 28 um grid over the rows, and more where a point of the rows is
+# farther than 20 um from every group, or a read-data register of the register port has
+# fewer than three groups within 10 um. They are fixed after global placement, ahead of
+# the placement's repair and legalization, which move the logic clear of them.
+export PRE_RESIZE_TCL       = $(project_root)/flow/scripts/spares.tcl
+export LFE_SPARE_PITCH      = 28
+export LFE_SPARE_REACH      = 20
+export LFE_SPARE_CLEARANCE  = 2
+export LFE_SPARE_NEAR       = u_reg_port.reg_rdata*
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(top_scripts)/grt_finish.tcl
 

@@ -27,5 +27,6 @@ unset_case_analysis [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
