@@ -62,6 +62,7 @@ c0-checks:
 	  CHECK_FLAT_SDC=$(ROOT)/constraints/lfe_top_c0.sdc || status=1; \
 	$(MAKE) --no-print-directory c0-xprop || status=1; \
 	$(MAKE) --no-print-directory c0-power || status=1; \
+	$(MAKE) --no-print-directory c0-spares || status=1; \
 	exit $$status
 
 c0-xprop:
@@ -102,7 +103,7 @@ c0-gate-open-run:
 # late, a power report with an instance file cut short, and A0's logic power set against
 # itself
 c0-checks-bad: check_out = $(c0_check_out)
-c0-checks-bad:
+c0-checks-bad: c0-spares-bad
 	$(call check_expect_fail,c0_sram_gate_open,$(MAKE) --no-print-directory -C $(check_root) c0-gate-open-run,SRAM gate assertion)
 	$(call check_expect_fail,clock_tree_stage_pin_late,cd $(c0_check_out) && \
 	  DAMAGE=$(ROOT)/tests/cases/clock_tree_stage_pin_late.tcl $(call c0_check_clock,lfe_top,SS),partition pins)
@@ -115,3 +116,41 @@ c0-checks-bad:
 	  --run $(c0_check_out)/power_short --top lfe_stage,no line)
 	$(call check_expect_fail,logic_power_unchanged,python3 $(ROOT)/scripts/power_report.py \
 	  --run $(C0_POWER_BASE) --top lfe_stage --name "lfe_stage A0" --against $(C0_POWER_BASE),logic power)
+
+# spare cells of the base: kinds, ties, fixed places and the density rule of the
+# specification (a group within 15 um of every point of the partition's rows and 20 um of
+# the top's, and three groups within 20 um of each read-data register of the register port)
+# $(1) level, $(2) layout
+c0_spares_lfe_stage = SPARE_REACH=15
+c0_spares_lfe_top = SPARE_REACH=20 SPARE_NEAR='u_reg_port.reg_rdata*' SPARE_NEAR_GROUPS=3
+c0_spares_lefs_lfe_stage = $(addprefix $(check_kit)/lef/,fakeram7_128x64.lef fakeram_256x128.lef)
+c0_spares_lefs_lfe_top = $(check_kit)/lef/fakeram_256x64.lef $(lfe_stage_c0_views)/lfe_stage.lef
+c0_check_spares = PLATFORM_DIR=$(check_kit) LEFS="$(c0_spares_lefs_$(1))" DEF=$(2) LEVEL=$(1) SPARE_CLEARANCE=2 \
+  $(c0_spares_$(1)) $(check_openroad) $(ROOT)/flow/check_spares.tcl
+
+.PHONY: c0-spares c0-spares-bad c0-spares-placed
+SPARES_DEF ?= $(c0_results_lfe_stage)/6_final.def
+c0-spares: check_out = $(c0_check_out)
+c0-spares:
+	@mkdir -p $(c0_check_out)
+	@status=0; $(foreach level,lfe_stage lfe_top, \
+	  (cd $(c0_check_out) && $(call c0_check_spares,$(level),$(c0_results_$(level))/6_final.def) > spares_$(level).log 2>&1); \
+	  grep -E '^(spares|fault)' $(c0_check_out)/spares_$(level).log; \
+	  $(call check_verdict,$(c0_check_out)/spares_$(level).log,spares $(level) C0) || status=1;) \
+	exit $$status
+
+# the placed partition, which CI builds
+c0-spares-placed: check_out = $(c0_check_out)
+c0-spares-placed:
+	@mkdir -p $(c0_check_out)
+	@(cd $(c0_check_out) && $(call c0_check_spares,lfe_stage,$(SPARES_DEF)) > spares_placed.log 2>&1); status=$$?; \
+	grep -E '^(spares|fault)' $(c0_check_out)/spares_placed.log; \
+	$(call check_verdict,$(c0_check_out)/spares_placed.log,spares lfe_stage C0 placed) && exit $$status
+
+# a group taken away and a spare input cut from its tie must both be found
+c0-spares-bad: check_out = $(c0_check_out)
+c0-spares-bad:
+	$(call check_expect_fail,spares_group_missing,cd $(c0_check_out) && \
+	  DAMAGE=$(ROOT)/tests/cases/spares_group_missing.tcl $(call c0_check_spares,lfe_stage,$(SPARES_DEF)),from the nearest group|spares lfe_stage: [0-9])
+	$(call check_expect_fail,spares_input_floats,cd $(c0_check_out) && \
+	  DAMAGE=$(ROOT)/tests/cases/spares_input_floats.tcl $(call c0_check_spares,lfe_stage,$(SPARES_DEF)),spares lfe_stage: [0-9]+ faults)

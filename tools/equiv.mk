@@ -59,3 +59,26 @@ lfe_stage_c0-eqcheck-synth: build/lfe_stage_c0/synth/synth.v
 	  -folder $(eqcheck_root)/build/lfe_stage_c0/eqcheck/synth
 
 lfe_stage_c0-equiv-synth: lfe_stage_c0-eqcheck-synth
+
+# revision C1: the top with its two clocks, the partitions boxed at their pins
+eqcheck_top_c1 = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/equiv.tcl -design $(eqcheck_root)/designs/lfe_top_c1.json \
+                   -hints $(eqcheck_root)/build/lfe_top_c1/synth/stages \
+                   -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
+
+.PHONY: lfe_top_c1-eqcheck-synth lfe_top_c1-eqcheck-bad lfe_top_c1-equiv-synth lfe_top_c1-equiv-bad
+lfe_top_c1-eqcheck-synth: build/lfe_top_c1/synth/synth.v
+	$(eqcheck_top_c1) -netlist $(eqcheck_root)/build/lfe_top_c1/synth/synth.v \
+	  -folder $(eqcheck_root)/build/lfe_top_c1/eqcheck/synth
+
+lfe_top_c1-eqcheck-bad: build/lfe_top_c1/synth/synth.v
+	@status=0; $(eqcheck_top_c1) -netlist $(eqcheck_root)/build/lfe_top_c1/synth/synth.v \
+	  -damage $(eqcheck_root)/tests/cases/lfe_top_c1_eqcheck_bad.txt \
+	  -folder $(eqcheck_root)/build/lfe_top_c1/eqcheck/bad || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(eqcheck_root)/build/lfe_top_c1/eqcheck/bad/run.log; then \
+	  echo "lfe_top_c1: the damaged netlist was found different, as it must be"; \
+	else \
+	  echo "lfe_top_c1: the damaged netlist ended with exit $$status, not 1"; false; \
+	fi
+
+lfe_top_c1-equiv-synth: lfe_top_c1-eqcheck-synth
+lfe_top_c1-equiv-bad: lfe_top_c1-eqcheck-bad

@@ -33,8 +33,12 @@ set channel [open [dict get $options -design]]
 set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
-if {[llength [dict get $design clocks]] != 1} {
-  puts stderr "equiv.tcl: the job is written for one clock"
+set clocks {}
+foreach clock [dict get $design clocks] {
+  lappend clocks [dict get $clock port]
+}
+if {![llength $clocks]} {
+  puts stderr "equiv.tcl: the design names no clock"
   exit 5
 }
 set sources {}
@@ -90,7 +94,8 @@ if {[dict get $options -damage] ne ""} {
   }
   close $channel
   lassign $recipe port from to
-  set pattern [string map [list PORT $port] {(\m[A-Za-z0-9_]+)\s+[^\s;(]+\s*\([^;]*\.Y\(\s*PORT\s*\)}]
+  regsub -all {[\[\]().*+?{}^$|\\]} $port {\\&} port_pattern
+  set pattern [string map [list PORT $port_pattern] {(\m[A-Za-z0-9_]+)\s+[^\s;(]+\s*\([^;]*\.Y\(\s*PORT\s*\)}]
   if {![regexp -indices $pattern $text -> cell_range]} {
     puts stderr "equiv.tcl: no cell drives $port in $netlist"
     exit 5
@@ -131,14 +136,27 @@ foreach vt $used {
     lappend libraries [lindex $found 0]
   }
 }
+# A macro without a kit library is a partition that the netlist instantiates as a black box.
+# The reference boxes the same module, so that both sides are compared at its pins.
+set boxes {}
 foreach macro [dict get $design macros] {
-  lappend libraries $nldm/$macro.lib
+  if {[file exists $nldm/$macro.lib]} {
+    lappend libraries $nldm/$macro.lib
+  } elseif {[regexp "\\n\\s*$macro\\s+\\S+\\s*\\(" $text]} {
+    lappend boxes $macro
+  } else {
+    puts stderr "equiv.tcl: $macro has no library in $nldm and no instance in $netlist"
+    exit 5
+  }
 }
 
 # reference
 set command [list taskset -c [dict get $options -cpus] gatesyn ref --top $top -o $folder/in/ref.v --findings $folder/in/findings.txt]
 foreach library $libraries {
   lappend command --lib $library
+}
+foreach box $boxes {
+  lappend command --blackbox $box
 }
 if {[dict get $options -scan]} {
   lappend command --remove-port scan_out
@@ -180,7 +198,15 @@ puts $channel "liberty_files: \[[join $quoted {, }]\]"
 puts $channel "mode: replace"
 puts $channel "golden_x: free"
 puts $channel "coarse_cells: true"
-puts $channel "clock: \['[dict get [lindex [dict get $design clocks] 0] port]'\]"
+puts $channel "clock: \['[join $clocks {', '}]'\]"
+
+# With free registers the control rule refuses a golden of several clocks, and under
+# crossings: best_effort it asks for a partner of each crossing flop, which the reference's
+# word registers (u_cfg_cdc.quant) cannot give. The rule is turned off for such a design, so
+# pulses on clocks and resets go unseen here and the crossings rest on the CDC check.
+if {[llength $clocks] > 1} {
+  puts $channel "control_rule: off"
+}
 if {[dict get $options -scan]} {
   puts $channel "constants: {scan_en: 0}"
 }

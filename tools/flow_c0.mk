@@ -10,7 +10,7 @@ lfe_stage_c0_2_1_floorplan = $(ROOT)/flow/scripts/clock_gates_c0.tcl $(ROOT)/flo
                              $(ROOT)/flow/scripts/scan_swap.tcl
 lfe_stage_c0_2_2_floorplan_macro = $(lfe_stage_2_2_floorplan_macro)
 lfe_stage_c0_2_4_floorplan_pdn = $(ROOT)/flow/scripts/pdn_hs.tcl $(ROOT)/flow/scripts/pdn.tcl
-lfe_stage_c0_3_3_place_gp = $(lfe_stage_3_3_place_gp)
+lfe_stage_c0_3_3_place_gp = $(lfe_stage_3_3_place_gp) $(ROOT)/flow/scripts/spares.tcl
 lfe_stage_c0_3_5_place_dp = $(lfe_stage_3_5_place_dp)
 lfe_stage_c0_restarts = $(lfe_stage_restarts) 2_4_floorplan_pdn
 
@@ -21,7 +21,7 @@ $(eval $(call pnr_level,lfe_stage_c0))
 lfe_stage_c0_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
 
 lfe_stage_c0_4_1_cts = $(ROOT)/flow/scripts/cts_prepare_c0.tcl $(ROOT)/flow/scripts/cts_finish_c0.tcl \
-                       $(ROOT)/flow/scripts/clock_tree_c0.tcl
+                       $(ROOT)/flow/scripts/clock_tree_c0.tcl $(ROOT)/flow/scripts/port_buffers.tcl
 $(eval $(call pnr_restart,lfe_stage_c0,4_1_cts))
 
 .PHONY: lfe_stage_c0-cts lfe_stage_c0-grt lfe_stage_c0-route lfe_stage_c0-final lfe_stage_c0-views
@@ -77,7 +77,7 @@ lfe_top_c0_2_1_floorplan = $(ROOT)/flow/lfe_top_c0/config.mk $(lfe_top_2_1_floor
 lfe_top_c0_2_2_floorplan_macro = $(lfe_top_2_2_floorplan_macro)
 lfe_top_c0_2_4_floorplan_pdn = $(lfe_top_2_4_floorplan_pdn)
 lfe_top_c0_3_2_place_iop = $(lfe_top_3_2_place_iop) $(ROOT)/flow/top/pins_hs.tcl $(lfe_top_results)/3_2_place_iop.tcl
-lfe_top_c0_3_3_place_gp = $(lfe_top_3_3_place_gp)
+lfe_top_c0_3_3_place_gp = $(lfe_top_3_3_place_gp) $(ROOT)/flow/scripts/spares.tcl
 lfe_top_c0_3_5_place_dp = $(lfe_top_3_5_place_dp)
 lfe_top_c0_restarts = $(lfe_top_restarts)
 

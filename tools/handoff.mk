@@ -23,9 +23,9 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
-        handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0
+        handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0 handoff-lfe_top-c1
 handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
-         handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0
+         handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0 handoff-lfe_top-c1
 
 handoff-lfe_stage-a0: lfe_stage-views
 	$(call handoff_views,lfe_stage,a0,$(lfe_stage_flow),$(lfe_stage_results)/6_final.odb,$(lfe_stage_results)/6_final.gds,$(ROOT)/constraints/lfe_stage.sdc,)
@@ -53,3 +53,7 @@ handoff-lfe_stage-c0: lfe_stage_c0-views
 
 handoff-lfe_top-c0: lfe_stage_c0-views lfe_top_c0-final lfe_top_c0-eco
 	$(call handoff_views,lfe_top,c0,$(lfe_top_c0_eco_flow),$(lfe_top_c0_eco_results)/6_final.odb,$(lfe_top_c0_eco_results)/6_final.gds,$(ROOT)/constraints/lfe_top_c0.sdc,$(lfe_stage_c0_views)/lfe_stage_typical.lib)
+
+# C1's top views come from its metal-only ECO, on the partition's C0 views, which C1 shares
+handoff-lfe_top-c1: lfe_stage_c0-views lfe_top_c1-eco
+	$(call handoff_views,lfe_top,c1,$(c1_eco_flow),$(c1_eco_results)/6_final.odb,$(c1_eco_results)/6_final.gds,$(ROOT)/constraints/lfe_top_c1.sdc,$(lfe_stage_c0_views)/lfe_stage_typical.lib)
