@@ -16,18 +16,20 @@ include tools/eco.mk
 include tools/checks_hs.mk
 include tools/checks_c0.mk
 include tools/handoff.mk
+include eco/c1.mk
+include tools/flow_c1.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: help model bench early ci ci-function ci-layout ci-early ci-hs ci-c0 signoff signoff-c0
+.PHONY: help model bench early ci ci-function ci-layout ci-early ci-hs ci-c0 ci-c1 signoff signoff-c1
 
 help:
 	@echo "make model      protocol models (not run in CI)"
 	@echo "make synth      synthesis of both levels"
 	@echo "make lfe_stage-place / top-place   placement of each level"
 	@echo "make ci         the checks that CI runs"
-	@echo "make signoff    A0, B0, HS and C0 of both levels rebuilt to GDS, signed off, and the own checks"
-	@echo "make signoff-c0 C0 of both levels rebuilt from its sources and signed off, and its own checks"
+	@echo "make signoff    A0, B0, HS and C0 of both levels and C1's top rebuilt to GDS, signed off, and the own checks"
+	@echo "make signoff-c1 C0 of both levels and C1's top rebuilt from their sources and signed off, and their own checks"
 	@echo "make handoff    the views for chip integration, both levels, revisions and grades"
 
 model:
@@ -40,11 +42,11 @@ bench:
 
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-# A0 and C0 of both levels side by side, each in its own folder; C0 changes the RTL under
-# LFE_C0, so its benches run with coverage and mutants too
-CI_FUNCTION_CONFIGS = lfe_stage lfe_top lfe_stage_c0 lfe_top_c0
+# A0, C0 and C1 side by side, each in its own folder; C0 changes the RTL under LFE_C0 and
+# C1 patches a copy of it, so their benches run with coverage and mutants too
+CI_FUNCTION_CONFIGS = lfe_stage lfe_top lfe_stage_c0 lfe_top_c0 lfe_top_c1
 
-ci-function: build-folder
+ci-function: build-folder c1-sources
 	pids=""; for config in $(CI_FUNCTION_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config \
 	    > build/ci_function_$$config.log 2>&1 & pids="$$pids $$!"; \
@@ -68,18 +70,25 @@ ci-hs: build-folder synth-lfe_stage_hs lfe_stage_hs-equiv-synth
 	status=0; wait $$stage || status=1; wait $$top || status=1; \
 	cat build/ci_hs_lfe_stage.log build/ci_hs_lfe_top.log; exit $$status
 
-# revision C0: the proof of its partition netlist against the RTL with LFE_C0 set
-ci-c0: build-folder synth-lfe_stage_c0 lfe_stage_c0-equiv-synth
+# revision C0: the proof of its partition netlist against the RTL with LFE_C0 set, and the
+# spare cells of its placed partition with their failing cases
+ci-c0: build-folder synth-lfe_stage_c0 lfe_stage_c0-equiv-synth lfe_stage_c0-placed
+	$(MAKE) --no-print-directory c0-spares-placed c0-spares-bad SPARES_DEF=$(CURDIR)/build/lfe_stage_c0/placed.def
 
-ci: tools-check ci-function ci-layout ci-early ci-hs ci-c0
+# revision C1: its patched sources, the proof of its top netlist against them, and the
+# logic difference to C0's top that its layout ECO wires from spare cells
+ci-c1: build-folder c1-sources synth-lfe_top_c1 lfe_top_c1-equiv-synth lfe_top_c1-equiv-bad synth-lfe_top_c0 \
+       c1-difference
+
+ci: tools-check ci-function ci-layout ci-early ci-hs ci-c0 ci-c1
 
 # Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases, speed
-# grade HS from the same RTL and revision C0 from the RTL with its clock gates, the
-# sign-off of each of the eight, then the own checks of every revision and grade. B0, HS
-# and C0 are built while the A0 sign-off runs, C0 on cores of its own; the sign-off runs
-# follow one another.
+# grade HS from the same RTL, revision C0 from the RTL with its clock gates and spare
+# cells, and the C1 ECO on C0's routed top, the sign-off of each of the nine, then the own
+# checks of every revision and grade. B0, HS and C0 with C1 are built while the A0 sign-off
+# runs, C0 on cores of its own; the sign-off runs follow one another.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs lfe_stage_c0 lfe_top_c0
+SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs lfe_stage_c0 lfe_top_c0 lfe_top_c1
 C0_BUILD_CPUS ?= 0-5
 
 signoff: tools-check synth lfe_stage-views lfe_top-final
@@ -87,7 +96,7 @@ signoff: tools-check synth lfe_stage-views lfe_top-final
 	status=0; \
 	$(MAKE) --no-print-directory lfe_stage-b0 lfe_top-b0 > build/b0_build.log 2>&1 & b0=$$!; \
 	$(MAKE) --no-print-directory lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco hs-timing-report > build/hs_build.log 2>&1 & hs=$$!; \
-	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) c0-build > build/c0_build.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) ECO_CPUS=$(C0_BUILD_CPUS) c0-build c1-build > build/c0_build.log 2>&1 & c0=$$!; \
 	for config in lfe_stage lfe_top; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
@@ -101,30 +110,33 @@ signoff: tools-check synth lfe_stage-views lfe_top-final
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	wait $$c0 || { status=1; tail -30 build/c0_build.log; }; \
-	for config in lfe_stage_c0 lfe_top_c0; do \
+	for config in lfe_stage_c0 lfe_top_c0 lfe_top_c1; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory hs-checks || status=1; \
 	$(MAKE) --no-print-directory c0-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad c0-checks-bad || status=1; \
+	$(MAKE) --no-print-directory c1-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad c0-checks-bad c1-checks-bad || status=1; \
 	exit $$status
 
-# Revision C0 alone, from its sources: A0's layouts, which C0 is held against, C0 of both
-# levels, A0's partition power for the logic power, the C0 sign-off of both levels and
-# C0's own checks with their failing cases
-signoff-c0: tools-check synth lfe_stage-views lfe_top-final
+# Revisions C0 and C1 alone, from their sources: A0's layouts, which C0 is held against,
+# C0 of both levels with its spare cells, C1's ECO on C0's routed top, A0's partition
+# power for the logic power, the sign-off of the three configurations and the own checks
+# of C0 and C1 with their failing cases
+signoff-c1: tools-check synth lfe_stage-views lfe_top-final
 	@mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) c0-build > build/c0_build.log 2>&1 & c0=$$!; \
+	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) ECO_CPUS=$(C0_BUILD_CPUS) c0-build c1-build > build/c0_build.log 2>&1 & c0=$$!; \
 	$(SIGNOFF) run signoff/lfe_stage.toml --only power --out build/signoff/a0_power_lfe_stage || status=1; \
 	wait $$c0 || { status=1; tail -30 build/c0_build.log; }; \
-	for config in lfe_stage_c0 lfe_top_c0; do \
+	for config in lfe_stage_c0 lfe_top_c0 lfe_top_c1; do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory c0-checks C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
-	$(MAKE) --no-print-directory c0-checks-bad C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
+	$(MAKE) --no-print-directory c1-checks || status=1; \
+	$(MAKE) --no-print-directory c0-checks-bad c1-checks-bad C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
 	exit $$status
 
 .PHONY: build-folder
