@@ -101,3 +101,25 @@ c1-difference-bad: $(ROOT)/build/lfe_top_c0/synth/synth.v
 	  $(c1_check_out)/difference_none.json --decode $(C1_DECODE) --tcl $(c1_check_out)/patch_none.tcl,no point differs)
 
 c1-checks-bad: c1-difference-bad c1-bench-bad
+
+# Clock ECO trial on C0's routed top, outside the flow (flow/eco/clock_trial.tcl), with
+# the top's own clock check on its result, e.g. TRIAL_ACTIONS="{retap u_stage2}"
+c0_clock_trial = $(ROOT)/build/lfe_top_c0/clock_trial
+.PHONY: lfe_top_c0-clock-trial
+lfe_top_c0-clock-trial:
+	rm -rf $(c0_clock_trial) && mkdir -p $(c0_clock_trial)/pnr
+	ECO_START=$(lfe_top_c0_eco_results)/6_final.odb ECO_SPEF=$(lfe_top_c0_eco_results)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc TRIAL_ACTIONS="$(TRIAL_ACTIONS)" TRIAL_DIR=$(c0_clock_trial) \
+	  $(subst WORK_HOME=$(lfe_top_c0_eco_pnr),WORK_HOME=$(c0_clock_trial)/pnr,$(lfe_top_c0_eco_flow)) command \
+	  OR_ARGS="-exit $(ROOT)/flow/eco/clock_trial.tcl" > $(c0_clock_trial)/trial.log 2>&1 \
+	  || (tail -20 $(c0_clock_trial)/trial.log; false)
+	@grep -E '^(clock trial|u_stage)' $(c0_clock_trial)/trial.log
+	@cd $(c0_clock_trial) && $(subst $(lfe_top_c0_eco_results)/6_final.spef,$(c0_clock_trial)/trial.spef, \
+	  $(subst $(lfe_top_c0_eco_results)/6_final.odb,$(c0_clock_trial)/trial.odb,$(call c0_check_clock,lfe_top,SS))) \
+	  > clock_SS.log 2>&1; grep -E '^(PASS|FAIL)' clock_SS.log
+
+# picture of C1's top, the spare groups that the ECO used in magenta
+.PHONY: lfe_top_c1-picture
+lfe_top_c1-picture:
+	cd $(c1_eco_results) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef \
+	  IMAGE_DEF=$(c1_eco_results)/6_final.def IMAGE=$(ROOT)/build/lfe_top_c1/routed.png $(OPENROAD_RUN) $(ROOT)/flow/top/image.tcl
