@@ -55,6 +55,40 @@ foreach inst [$block getInsts] {
     lset fill $index [expr {[lindex $fill $index] + $area}]
 }
 
+# spare groups, marked by their tie-low cell: open in cyan, with a used cell in magenta
+set marks [dict create]
+set used_groups {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_[a-z0-9]+$} [$inst getName] -> group]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1
+            && ![string match *_lo [$net getName]]} {
+            lappend used_groups $group
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_tielo$} [$inst getName] -> group]} {
+        continue
+    }
+    set used [expr {$group in $used_groups}]
+    set box [$inst getBBox]
+    set cx [expr {int([$box xMin] / $dbu)}]
+    set cy [expr {int([$box yMin] / $dbu)}]
+    set reach [expr {$used ? 3 : 1}]
+    for {set y [expr {$cy - $reach}]} {$y <= $cy + $reach} {incr y} {
+        for {set x [expr {$cx - $reach}]} {$x <= $cx + $reach} {incr x} {
+            if {$x >= 0 && $y >= 0 && $x < $width && $y < $height} {
+                dict set marks [expr {$y * $width + $x}] $used
+            }
+        }
+    }
+}
+puts "spare groups: [llength [lsort -unique $used_groups]] used"
+
 # colours
 set background [binary format c3 {0 0 0}]
 set core [binary format c3 {40 40 48}]
@@ -66,7 +100,9 @@ for {set y [expr {$height - 1}]} {$y >= 0} {incr y -1} {
     for {set x 0} {$x < $width} {incr x} {
         set index [expr {$y * $width + $x}]
         set area [lindex $fill $index]
-        if {$area > 0.0} {
+        if {[dict exists $marks $index]} {
+            append line [binary format c3 [expr {[dict get $marks $index] ? {255 0 255} : {0 220 220}}]]
+        } elseif {$area > 0.0} {
             set level [expr {min(1.0, 0.35 + $area / 0.6)}]
             append line [binary format c3 [list [expr {int(255 * $level)}] [expr {int(200 * $level)}] 0]]
         } else {
