@@ -4,8 +4,9 @@ Design review
 The plan of Dalibarda-LFE was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Each row below gives a failing case, its
 severity, the fix now in the specification, and the test or run that exercises it.
-Rows R1 to R15 and S1 to S5 come from two reviews of the plan, and rows C1 to C5 from
-the review of revision C0. Rows R16 to R21 were found in the plan's derivations.
+Rows R1 to R15 and S1 to S5 come from two reviews of the plan, rows C1 to C5 from the
+review of revision C0, and rows M1 to M5 from the review of the spare cells and the
+metal-only revision C1. Rows R16 to R21 were found in the plan's derivations.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -310,6 +311,43 @@ Testbench runs are named by their ``+test=`` argument.
        benches stay unchanged.
      - mutants of C0's RTL in its sign-off; ``make c0-checks-bad`` holds a buffet SRAM's
        gate open and requires the workload run to stop on the assertion
+   * - M1
+     - ``REVISION`` sets read-data bits 14, 9, 8 and 0 at 0x0C. A decode of eight address
+       literals and four OR gates need about eleven cells, more than the five logic cells
+       of one group.
+     - serious
+     - The patch is mapped onto the groups nearest the read-data registers, one or more
+       cells from each, and reuses C0's terms: the read enable of the read-data registers
+       and the OR of address bits 7 to 4. It takes eight cells from five groups. The top's
+       rule puts at least three groups within 20 um of every read-data register.
+     - C1 record: the logic difference, the spares used and their distances; spare check
+       of the top; sign-off transition check of ``lfe_top_c1``
+   * - M2
+     - C1 keeps C0's top clock tree and partition, so it inherits C0's two missed clock
+       windows, which no metal change can move.
+     - serious
+     - The windows are measured again on the base with spares. A clock ECO after routing
+       on extracted timing is the kind of attempt not yet made. C1 is listed on whatever
+       window the base misses.
+     - own clock checks of ``lfe_stage_c0`` and ``lfe_top_c0`` on the base; signoff/pending
+   * - M3
+     - A spare flop has no clock, and joining one to the frozen tree fails the clock-tree
+       check of a metal spin, while it takes a third of a group's area.
+     - minor
+     - The groups hold no flop. A fix that needs a register waits for a new base.
+     - spare check of the kinds on both levels
+   * - M4
+     - Once a spin uses the groups nearest a point, the distance rule can fail there, and
+       a metal spin cannot add a group.
+     - minor
+     - The rule is checked on the base. A metal spin lists the cells that it used.
+     - spare check on C0's base; C1 record's list of used spares
+   * - M5
+     - Spares fixed before repair cannot take the threshold voltage of the logic around
+       them.
+     - minor
+     - All spares are RVT. C1's path has 10 ns on ``clk_reg``.
+     - spare check of the kinds; C1's sign-off timing
 
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.

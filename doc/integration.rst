@@ -700,6 +700,36 @@ is what the kit's views give; a production macro that draws less while deselecte
 less. The static drop is 0.21% in the partition and 0.73% at the top, within the share of the
 3% requirement that A0 leaves to each level.
 
+Spare cells
+-----------
+
+C0's base holds spare cell groups at both levels, so that a fix after tape-out can be
+made in metal (Design specification, section Spare cells). Each group holds two
+inverters, a NAND2, a NOR2, an AOI21, an OAI21, an AO22, a BUFx2 and a tie-low and a
+tie-high cell, all RVT, named ``spare_gNNN_KIND``. The partition has 21 groups
+(16.5 um2), within 15 um of every point of its rows, and the top 64 groups (50.4 um2),
+within 20 um of every point of its rows and with at least three groups within 20 um of
+each read-data register of the register port. The groups are fixed, out of scan and
+dont_touch, with every input on the group's tie-low net and every output open, so they
+draw only leakage.
+
+A metal spin uses a spare by taking its inputs off the tie-low net, joining them to the
+nets of the fix and its output to a new net, then routing only the nets whose pins
+changed. A constant 1 comes from the group's tie-high cell. A net of the base that
+feeds a fix is best read through a spare buffer beside its driver, because that driver
+was sized for its own loads. A fix that needs a register waits for a new base, since the
+groups hold no flop.
+
+Revision C1
+-----------
+
+C1 is C0's block with the read-only ``REVISION`` register at 0x0C of the register port,
+which reads 0x00004301 (Interfaces and registers, section Registers). Its outline, pins,
+clock tree, cells and places are those of C0's base, changed in metal only, and its
+partitions are C0's partitions with C0's views. The hand-off views of C1's top are built
+by ``make handoff`` into ``build/handoff/lfe_top_c1``. Software can tell C1 from earlier
+revisions by this register alone, since every earlier revision reads 0 there.
+
 Estimates
 ---------
 

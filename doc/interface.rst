@@ -248,6 +248,29 @@ Registers
      - ``QUANTi``
      - RW
      - [15:0] ``SCALE`` (unsigned), [20:16] ``SHIFT``, [31:24] ``ZERO`` (signed)
+   * - 0x0C
+     - ``REVISION``
+     - RO
+     - revision C1 and later: [7:0] metal spin, [15:8] base revision letter in ASCII;
+       writes have no effect. Unused in earlier revisions, so it reads 0 there.
+
+``REVISION`` lets software tell the layouts apart, since each revision keeps A0's ports
+and registers.
+
+.. list-table:: Reads at 0x0C
+   :header-rows: 1
+   :widths: 40 60
+
+   * - revision
+     - read data
+   * - A0, B0, HS, C0
+     - 0x00000000 (unused address)
+   * - C1
+     - 0x00004301 ('C', spin 1)
+
+``REVISION`` is a constant, so it needs no reset. A read of it completes as for any
+register, also when it is the first request after ``rst_reg_n`` is released and when it
+follows a ``START`` write at once while the run goes on.
 
 Writable registers reset to 0 and read back as written, with unused bits as 0. ``STATUS``
 is formed in the core domain and each bit passes its own synchronizer into ``clk_reg``,

@@ -1327,3 +1327,89 @@ the accesses. Both disable conditions take an unknown reset or scan enable as ac
 that a four-state simulation judges nothing before the reset has reached the stage. A
 copy of ``sram_128x64`` whose gate is held open must fail the partition's workload run
 on its assertion (``tests/cases/c0_sram_gate_open.sed``).
+
+Spare cells
+~~~~~~~~~~~
+
+C0's base at both levels holds groups of spare cells, so that a fix after tape-out can be
+made in metal. A group contains the cells below, all RVT, abutted in one row and named
+``spare_gNNN_KIND``. Every input is tied to the group's tie-low cell and every output is
+left open. The tie-high cell's output is open too and serves a metal fix that needs a
+constant 1. ASAP7 has no 2:1 multiplexer, so the AO22 stands in for one, with one of the
+group's inverters on its select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - kind
+     - cell
+     - use
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - ties of the group's inputs, and constants of a fix
+   * - ``inv0``, ``inv1``
+     - ``INVx1``
+     - inverters
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - two-input gates
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - AND-OR-invert and OR-AND-invert
+   * - ``ao22``
+     - ``AO22x1``
+     - multiplexer, or an OR of two products
+   * - ``buf``
+     - ``BUFx2``
+     - buffer
+
+A group is 2.91 um wide and 0.79 um2 in area. The groups hold no flop, because a spare
+flop would need a clock from the frozen tree, so a fix that needs a register waits for a
+new base.
+
+The groups are fixed after global placement, ahead of the placement's repair and
+legalization, on a regular grid moved to the nearest free row sites, clear of the macros
+by 2 um, of the placement blockages (the partition's SRAM pin channels, the top's strip
+and band) and of the tap cells. More groups are added where the grid leaves a point of
+the rows out of reach. The grid's phase is the one, of 16 tried, that needs the fewest
+groups. The spares are kept out of scan, and they are dont_touch, so that no repair or
+resizing step changes them.
+
+Density rule:
+
+* Partition: every point of the standard-cell rows outside the macros, their 2 um
+  clearance and the placement blockages lies within 15 um of the centre of a group
+  (grid pitch 20 um).
+* Top: the same within 20 um (grid pitch 28 um), and each read-data register of the
+  register port (``u_reg_port.reg_rdata``) has at least three groups within 20 um.
+* Row stretches shorter than a group, such as the 2 um beside a stage at the top's die
+  edge, hold tap cells only and are left out.
+
+The rule is held by the spare check on the placed partition in CI and on the routed
+layouts of both levels, together with the kinds, ties, open outputs and fixed places of
+every group (``flow/check_spares.tcl``). A metal spin uses up groups, so it lists the
+cells that it used instead of checking the rule again.
+
+Revision C1
+-----------
+
+C1 is the first metal-only change of C0's base. The register port gains the read-only
+register ``REVISION`` at 0x0C, which reads 0x00004301 (the base revision letter 'C' in
+bits 15 to 8 and the metal spin 1 in bits 7 to 0). Earlier revisions read 0 there, as at
+any unused address. Writes to it have no effect. The register is a constant and needs no
+reset, so a read completes as for any register, also in the first cycle after
+``rst_reg_n`` is released and in the cycle after a ``START`` write completes.
+
+The change is the RTL patch ``eco/c1_rtl.patch`` with the bench patch
+``eco/c1_tb.patch``, which make applies to a copy of the sources. The top's layout is C0's
+routed top, changed by the scripted ECO ``flow/eco/c1.tcl``: the patched RTL is
+synthesized, the functional difference to C0's synthesized netlist is found by
+simulation (``scripts/netlist_difference.py``), mapped onto spare kinds
+(``scripts/spare_patch.py``) and wired from the spare groups nearest the read-data
+registers. Only the nets whose pins change are routed again. No cell is added, removed,
+moved or resized, and the partition and its views are C0's. The read path is timed on
+``clk_reg`` (10 ns), and every net of the ECO must meet the 90 ps transition limit without
+a buffer.
+
+C1 keeps C0's clock trees, so it has the clock windows of the base.
