@@ -165,6 +165,10 @@ Changes in 1.1:
   measured insertion (Design specification, section Speed grade HS). A0's pins, clocked
   at 136.4 to 141.1 ps, meet the window derived so for A0's partition (101 to 154 ps),
   which settles the limitation of release 1.0 that they lay 1.1 ps past 110 to 140 ps.
+  Correction: that window was derived after layout from A0's measured insertion, the
+  figure that it is then held against, so it settles nothing. Against the window of 110
+  to 140 ps planned before layout, A0's pins stay 1.1 ps late, the limitation of
+  release 1.0. A0's own check and figures are unchanged.
 * The partition's IR drop of 0.91% in A0 and B0 comes from its north and south rails,
   which lie on the die edge and keep one via stack each; HS fills those rows with decap
   and filler (Integration notes, section IR drop).

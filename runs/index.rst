@@ -394,3 +394,8 @@ is recorded in ``runs/c0.rst``, with its figures in ``runs/signoff.csv`` under
 The release run of 1.2, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 of commit acc6164, is recorded in the release notes (Release 1.2): SIGNOFF PASS for all
 eight configurations, with every recorded figure equal.
+
+The closing run of C0's base with spare cells and of revision C1, ``make signoff-c1``
+from a clean checkout of commit cd5d34f, is recorded in ``runs/c1.rst``, with its
+figures in ``runs/signoff.csv`` under ``lfe_stage_c0``, ``lfe_top_c0`` and
+``lfe_top_c1``, which replace C0's figures of release 1.2 there.

@@ -1,0 +1,337 @@
+Spare cells in C0's base and revision C1
+========================================
+
+C0's base at both levels gains groups of spare cells, and revision C1 is the first
+metal-only change on it: the read-only ``REVISION`` register at 0x0C, wired on C0's
+routed top from spare and tie cells. The figures below come from the closing run, one
+``make signoff-c1`` from a clean checkout of commit cd5d34f (build/ a fresh link, 131
+minutes of wall time), unless a development build at commit 52a730a is named, whose
+layouts are the same to the cell (the flow repeats exactly at a fixed thread count).
+
+Spare cells
+-----------
+
+A group holds ten RVT cells abutted in one row: two INVx1, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, AO22x1 (the kit has no 2:1 multiplexer), BUFx2, TIELOx1 and TIEHIx1, 2.91 um
+wide and 0.79 um2. Every input is on the group's tie-low net, and every output is open.
+
+.. list-table:: Spare groups of the base
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - rule
+     - grid pitch
+     - groups
+     - area
+   * - ``lfe_stage`` C0
+     - 15 um
+     - 20 um
+     - 21 (18 on the grid, 3 added)
+     - 16.5 um2
+   * - ``lfe_top`` C0
+     - 20 um, 3 groups by each read-data register
+     - 28 um
+     - 64 (58 on the grid, 6 by the registers)
+     - 50.4 um2
+
+The spare check (``make c0-spares``) found every group whole, fixed and tied, the
+farthest point of the partition's rows 14.68 um from a group (46,854 points) and of the
+top's 19.83 um (193,381 points), and at least seven groups within 20 um of each of the
+32 read-data registers. Its failing cases, a group taken away and a spare input cut from
+its tie, both failed.
+
+Placement of the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan fixes the spares before global placement. In the first run that way the
+partition's sign-off setup fell from C0's +39.4 to +18.3 ps and its utilization rose to
+54.2%. The groups sit on the grid inside the logic column, and global placement spread the
+logic around them. The spares are therefore fixed after global placement, as the
+placement's repair begins (``PRE_RESIZE_TCL``), so that legalization only moves the cells
+under them. The partition then came out at 53.9%, but one input port (``up_valid``) was
+left on two gates by the tree's timing repair, which sign-off's port check failed. Kept
+dont_touch from global placement on, the port buffers cost area (54.3%), and area
+recovery after the tree (``repair_timing -recover_power`` above 20 ps of slack) sized as
+many cells up as down. The kept flow restores the buffer of any input port that repair
+left on logic, after the tree's repair, and repairs the partition's hold to 10 ps past
+the constraints' 10 ps instead of 15.
+
+.. list-table:: Partition placements with spares (router's extraction, development builds)
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - variant
+     - setup (ps)
+     - hold (ps)
+     - utilization
+     - cells
+   * - spares before global placement
+     - +14.2
+     - +10.6
+     - 54.2%
+     - 22,324
+   * - spares after global placement
+     - +30.8
+     - +11.3
+     - 53.9%
+     - 22,241
+   * - and every port buffer dont_touch
+     - +31.4
+     - +12.5
+     - 54.3%
+     - 22,492
+   * - and area recovery after the tree
+     - +41.4
+     - +12.5
+     - 54.2%
+     - 22,450
+   * - port buffers dont_touch, hold margin 10 ps
+     - +36.2
+     - +8.4
+     - 54.2%
+     - 22,324
+   * - kept: buffers restored after the tree, hold margin 10 ps
+     - +36.8
+     - +8.0
+     - 53.9%
+     - 22,154
+
+C0 before and after
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: C0 in release 1.2 (closing run at abdf092) and with spares (closing run at cd5d34f)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - figure
+     - partition 1.2
+     - partition now
+     - top 1.2
+     - top now
+   * - power at TT (mW)
+     - 22.50
+     - 22.43
+     - 103.35
+     - 103.07
+   * - setup at SS (ps)
+     - +39.4
+     - +38.5
+     - +46.4
+     - +115.6
+   * - hold at FF, 10 ps uncertainty (ps)
+     - +12.6
+     - +8.2
+     - +9.1
+     - +6.3
+   * - static IR drop
+     - 0.21%
+     - 0.22%
+     - 0.73%
+     - 0.73%
+   * - utilization; placed cells
+     - 53.7%; 21,606
+     - 53.9%; 22,154
+     - 20,820 cells
+     - 21,896 cells
+   * - mutants all, control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - clock insertion at SS (own)
+     - 128.1-180.5 ps
+     - 115.0-181.2 ps
+     - 242.4-317.6 ps; pins 110.4-145.8 ps
+     - 232.1-322.6 ps; pins 110.4-153.2 ps
+
+The spare cells leave the partition's power and setup where they were and take 4 ps of
+its hold slack with the smaller hold margin. The top's setup is +115.6 ps against +46.4 ps
+and its hold +6.3 ps against +9.1 ps. Their worst paths were not compared with 1.2's. The clock windows got worse: the trees were
+built on a placement that the spares had moved.
+
+Clock windows
+-------------
+
+The plan's remaining kind of attempt is a clock ECO after routing, judged on extracted
+timing. It was tried at the top, on a copy of the routed C0 top (``make
+lfe_top_c0-clock-trial``, ``flow/eco/clock_trial.tcl``), where the partition pins miss by
+13 ps. Stage 2's pin (153.2 ps) hangs from a leaf buffer at the end of a 140 um wire; moving
+the leaf's input one level up, to the net of its parent's driver, brought the pin to
+135.3 ps with no router violation and moved no other pin, which left 110.4 to 147.1 ps,
+stage 0's pin being the latest. Stage 0's leaf shares its parent with stage 1 and a staging
+SRAM. Moving it up as well loaded that parent, so stage 1's pin went to 158.7 ps and the
+SRAM to 334.6 ps. A larger leaf left 9 router violations, since a resized cell needs
+legalization first, and a move toward its driver found no legal site in the 5 um strip
+beside the stage. None of the trials is kept, and the partition's own window was not
+tried. signoff/pending lists the windows for C0 and for C1, which has the base's trees.
+
+The metal-only ECO
+------------------
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+``scripts/netlist_difference.py`` compared C0's and C1's synthesized tops at 4,891 points
+(3,271 register and clock-gate inputs, 1,512 macro and partition inputs, 108 output ports)
+in 8 rounds of 256 random lanes, with ``reg_addr`` held at 0x0C in half the lanes. Only
+the D inputs of ``u_reg_port.reg_rdata`` bits 0, 8, 9 and 14 differ, each in 38 lanes and
+only from 0 to 1. The same search found two nets of C0 to reuse: the read enable of the
+read-data registers (``_16366_/Y``) and the OR of address bits 7 to 4 (``_13449_/Y``).
+The patch is D' = D | (decode & enable), for which ``scripts/spare_patch.py`` gave 11
+cells, every reused net read through a spare buffer beside its driver.
+
+.. list-table:: Spare cells used by C1
+   :header-rows: 1
+   :widths: 10 30 34 26
+
+   * - gate
+     - function
+     - spare cell
+     - place (um)
+   * - g0
+     - NAND2 of address bits 3 and 2
+     - ``spare_g036_nand2``
+     - (38.2, 151.6)
+   * - g1
+     - NOR2 of address bits 1 and 0
+     - ``spare_g035_nor2``
+     - (10.2, 151.6)
+   * - g9
+     - buffer of ``_13449_``
+     - ``spare_g035_buf``
+     - (10.2, 151.6)
+   * - g10
+     - buffer of the read enable
+     - ``spare_g059_buf``
+     - (48.0, 134.1)
+   * - g2
+     - NOR2 of g9 and g0
+     - ``spare_g036_nor2``
+     - (38.2, 151.6)
+   * - g3
+     - AND of g1 and g2 (AO22, one product tied low)
+     - ``spare_g036_ao22``
+     - (38.2, 151.6)
+   * - g4
+     - AND of g10 and g3 (AO22)
+     - ``spare_g061_ao22``
+     - (35.9, 133.5)
+   * - g5 to g8
+     - D | g4 for bits 0, 14, 8, 9 (AO22 with tie-high)
+     - ``spare_g059``, ``g058``, ``g063``, ``g062`` ``_ao22``
+     - 0.6 to 2.2 um from their registers
+
+The ECO used 11 cells of 7 groups. Each group's other cells stay on its tie-low net, and
+the four groups of g5 to g8 drive their tie-high cells onto new nets. ``flow/eco/c1.tcl``
+reconnected them on C0's routed top, destroyed the wires of the 32 nets whose pins changed
+and routed them again incrementally: 0 router violations, 133,275 cells of which none was
+added, removed, resized or moved.
+
+Read path and transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the router's extraction the ECO's nets reach 20.3 to 74.8 ps of transition at SS,
+the worst on g1's 28 um wire to g3. A first mapping, which read C0's nets directly and
+placed each gate by the middle of its sources, drove the OR of bits 7 to 4 over 47 um
+and the read enable into four loads 15 um away, 151.8 and 95.5 ps against the 90 ps
+limit. The buffers beside the reused drivers and the second choice of each group by its
+longest connection cured both. The read path has 10 ns on ``clk_reg``: setup of the top
+stays at +116.4 ps at SS by the router's extraction, set by ``clk_core`` paths.
+
+Sign-off
+--------
+
+.. image:: c1_top_final.png
+   :width: 200
+
+The picture is C1's routed top from the closing run: partitions in blue, staging SRAMs in
+grey, standard-cell area in yellow, spare groups in cyan and the seven groups that the
+ECO used in magenta, in the elbow beside the register port.
+
+Lines of the closing run's log::
+
+    SIGNOFF PASS lfe_stage_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lfe_top_c0: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       6 of 6 items passed, 211 s
+    SIGNOFF PASS lfe_top_c1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    FAIL clock tree lfe_top partition pins at SS: 110.4 to 153.2 ps (window 110 to 140 ps)
+    C1 bench fails on C0's RTL as it should
+
+.. list-table:: Closing run at cd5d34f
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - figure
+     - ``lfe_stage_c0``
+     - ``lfe_top_c0``
+     - ``lfe_top_c1``
+   * - verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - power at TT
+     - 22.43 mW
+     - 103.07 mW
+     - 103.07 mW
+   * - setup at SS; hold at FF
+     - +38.5 ps; +8.2 ps
+     - +115.6 ps; +6.3 ps
+     - +115.6 ps; +6.3 ps
+   * - static IR drop
+     - 0.22%
+     - 0.73%
+     - 0.73%
+   * - placed cells; utilization
+     - 22,154; 53.9%
+     - 21,896
+     - 21,896
+   * - coverage lines/branches; mutants all, control
+     - 100/100%; 28 of 30, 18 of 20
+     - 98.9/98.5%; 29 of 30, 17 of 20
+     - 98.9/98.5%; 29 of 30, 17 of 20
+   * - frozen
+     - outline, ports, pins, pin order kept against A0
+     - outline, ports, pins, pin order kept against A0
+     - outline, ports, pins, pin order, clock tree and base layers kept against C0's
+       routed top; 4 cells added, 0 removed, 0 resized, 0 moved, 32 nets rerouted
+
+C1's transition check passed with no violation, and its equivalence of the final netlist
+with the synthesized patched RTL passed, as did its bench (16 runs with
+``+test=revision``) on the RTL and the gate simulation of the final netlist. Its power
+equals C0's to the microwatt at this workload, which never reads 0x0C.
+
+The frozen figures count four cells added where none was: the four tie-high spares whose
+AO22 the ECO uses had no net at all in the base (64 tie-high spares are written with no
+connection in C0's netlist, 60 in C1's), so the comparison of the netlists first meets
+them in C1. base_layers, which compares the cells and their places, passed with 0
+changes, and ``flow/eco/c1.tcl`` counted 133,275 cells before and after. The fix is to
+give every tie-high spare its own net in the base. It is listed in signoff/pending.
+
+Own checks of the run: the partition's utilization (53.9%), hold buffers (1.79% and
+3.73%), SLVT (5.8% and 3.6%), scan shift of every chain, the four-state reset, flat
+timing of C0 (setup +42.5 ps, hold +6.3 ps in ``func``), C0's logic power (5.909 mW,
+32.0% under A0's 8.690 mW) and the spare check of both levels passed. The clock checks
+of both C0 levels and of C1's top failed on the windows above. C1's own checks gave the spare cells it used (the table above), flat timing of C1's top
+with C0's partitions (setup +42.5 ps at SS, hold +6.3 ps at FF in ``func``; +593.7 and
++6.3 ps in ``shift``) and its clock trees, which are C0's. Every failing case of C0 and
+C1 failed as it must: a spare group taken away, a spare input cut from its tie, a held-open
+SRAM gate, late partition pins, a cut power file, A0's logic power against itself, C0's top
+against itself as a difference, and C1's bench on C0's RTL.
+
+What failed or went unchecked
+-----------------------------
+
+* The clock windows of C0's base, and so of C1, are missed (signoff/pending).
+* The spare rule is not checked again on C1. Its record lists the cells used instead.
+* The proof of C1's synthesized top against its patched RTL runs with the equivalence
+  tool's control rule off, because the top has two clocks, so pulses on clocks and resets
+  go unseen there and the crossings rest on sign-off's CDC check.
+* The sign-off command takes at most 12 bench runs. C1's design drops the released
+  ``+test=mixed +seed=10`` for ``+test=revision +seed=12``. No mutant was drawn on the
+  new line at 0x0C; three planted faults of it (0x8C and 0x0D decoded too, the value
+  0x4300) each failed the revision test by hand, outside the sign-off.
+* Release 1.3, the ``signoff run --release`` of all nine configurations, was not run.
+* CI, with C1's bench, mutants and coverage, the proof of C1's top and the spare check of
+  the placed partition added, took 28 minutes from a clean clone while the closing run
+  shared the machine. Its time on an idle machine was not measured.
