@@ -715,7 +715,7 @@ draw only leakage.
 
 A metal spin uses a spare by taking its inputs off the tie-low net, joining them to the
 nets of the fix and its output to a new net, then routing only the nets whose pins
-changed. A constant 1 comes from the group's tie-high cell. A net of the base that
+changed. A constant 1 comes from the group's tie-high net, ``spare_gNNN_hi``. A net of the base that
 feeds a fix is best read through a spare buffer beside its driver, because that driver
 was sized for its own loads. A fix that needs a register waits for a new base, since the
 groups hold no flop.

@@ -1334,8 +1334,8 @@ Spare cells
 C0's base at both levels holds groups of spare cells, so that a fix after tape-out can be
 made in metal. A group contains the cells below, all RVT, abutted in one row and named
 ``spare_gNNN_KIND``. Every input is tied to the group's tie-low cell and every output is
-left open. The tie-high cell's output is open too and serves a metal fix that needs a
-constant 1. ASAP7 has no 2:1 multiplexer, so the AO22 stands in for one, with one of the
+left open. The tie-high cell drives a net of its own, ``spare_gNNN_hi``, with no load,
+which serves a metal fix that needs a constant 1 without a new connection of the cell. ASAP7 has no 2:1 multiplexer, so the AO22 stands in for one, with one of the
 group's inverters on its select.
 
 .. list-table::

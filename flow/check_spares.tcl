@@ -92,6 +92,12 @@ dict for {group members} $groups {
         }
       } elseif {$kind eq "tielo"} {
         continue
+      } elseif {$kind eq "tiehi"} {
+        if {$net eq "NULL" || [$net getName] ne "${group}_hi"} {
+          fault "$name/$pin is not on the group's tie-high net ${group}_hi"
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fault "$name/$pin drives [$net getName]"
+        }
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         fault "$name/$pin drives [$net getName]"
       }

@@ -305,8 +305,17 @@ The frozen figures count four cells added where none was: the four tie-high spar
 AO22 the ECO uses had no net at all in the base (64 tie-high spares are written with no
 connection in C0's netlist, 60 in C1's), so the comparison of the netlists first meets
 them in C1. base_layers, which compares the cells and their places, passed with 0
-changes, and ``flow/eco/c1.tcl`` counted 133,275 cells before and after. The fix is to
-give every tie-high spare its own net in the base. It is listed in signoff/pending.
+changes, and ``flow/eco/c1.tcl`` counted 133,275 cells before and after. The sources
+after the closing run give every tie-high spare its own net in the base, which the spare
+check now requires (it fails the closing run's base on it), so that a metal fix joins
+loads to that net and the cell keeps its connection. A development build of C0 and C1
+with that base (make c0-build lfe_top_c1-eco after the commit of the closing run's
+records) gave the same partition to the cell (22,154 cells, 53.9%), while the top's flow
+came out differently: 132,598 cells, the ECO rounds ending at +75.8 ps of setup and
++5.2 ps of hold by the router's extraction, clk_core sinks at 224.7 to 314.1 ps and
+partition pins at 107.7 to 134.6 ps. C1's ECO on it used the same 11 spares with no
+cell changed (worst ECO net 77.4 ps). No sign-off has run on that build, and the figure
+stays listed in signoff/pending until a closing run shows it.
 
 Own checks of the run: the partition's utilization (53.9%), hold buffers (1.79% and
 3.73%), SLVT (5.8% and 3.6%), scan shift of every chain, the four-state reset, flat

@@ -299,7 +299,10 @@ foreach gate $patch_gates {
         $old setDoNotTouch 0
         $iterm disconnect
         $old setDoNotTouch $kept
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         odb::dbITerm_connect $iterm $net
+        $net setDoNotTouch $kept
     }
     $inst setDoNotTouch 1
     # The base's closing ECO left its registers dont_touch, which also bars a new

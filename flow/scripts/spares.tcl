@@ -280,12 +280,14 @@ if {[info exists ::env(LFE_SPARE_NEAR)] && $::env(LFE_SPARE_NEAR) ne ""} {
   }
 }
 
-# the groups: cells abutted in the row, every input on the group's tie-low net
+# the groups: cells abutted in the row, every input on the group's tie-low net, and the
+# tie-high cell on a net of its own, so that a metal fix that takes it changes no cell
 set index 0
 foreach slot $plan {
   lassign $slot row left y_low y_high
   set prefix [format "spare_g%03d" $index]
   set tie [odb::dbNet_create $block "${prefix}_lo"]
+  set tie_high [odb::dbNet_create $block "${prefix}_hi"]
   set x $left
   foreach {kind master_name} $spare_kinds {
     set master [dict get $spare_masters $kind]
@@ -300,12 +302,15 @@ foreach slot $plan {
       set io [$mterm getIoType]
       if {$io eq "INPUT" || ($kind eq "tielo" && $io eq "OUTPUT")} {
         odb::dbITerm_connect [$inst findITerm [$mterm getName]] $tie
+      } elseif {$kind eq "tiehi" && $io eq "OUTPUT"} {
+        odb::dbITerm_connect [$inst findITerm [$mterm getName]] $tie_high
       }
     }
     $inst setDoNotTouch 1
     incr x [$master getWidth]
   }
   $tie setDoNotTouch 1
+  $tie_high setDoNotTouch 1
   incr index
 }
 global_connect
