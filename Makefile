@@ -80,7 +80,14 @@ ci-c0: build-folder synth-lfe_stage_c0 lfe_stage_c0-equiv-synth lfe_stage_c0-pla
 ci-c1: build-folder c1-sources synth-lfe_top_c1 lfe_top_c1-equiv-synth lfe_top_c1-equiv-bad synth-lfe_top_c0 \
        c1-difference
 
-ci: tools-check ci-function ci-layout ci-early ci-hs ci-c0 ci-c1
+# The benches of ci-function run beside the layout and proof targets, which are pinned to
+# cores of their own, so that CI takes about as long as its longest bench with mutants.
+ci: tools-check build-folder c1-sources
+	$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout ci-early ci-hs ci-c0 ci-c1 || status=1; \
+	wait $$function || { status=1; echo "ci-function failed"; }; \
+	cat build/ci_function.log; exit $$status
 
 # Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases, speed
 # grade HS from the same RTL, revision C0 from the RTL with its clock gates and spare
