@@ -3,10 +3,12 @@ Spare cells in C0's base and revision C1
 
 C0's base at both levels gains groups of spare cells, and revision C1 is the first
 metal-only change on it: the read-only ``REVISION`` register at 0x0C, wired on C0's
-routed top from spare and tie cells. The figures below come from the closing run, one
-``make signoff-c1`` from a clean checkout of commit cd5d34f (build/ a fresh link, 131
-minutes of wall time), unless a development build at commit 52a730a is named, whose
-layouts are the same to the cell (the flow repeats exactly at a fixed thread count).
+routed top from spare and tie cells. The figures below come from the second closing
+run, one ``make signoff-c1`` from a clean checkout of commit 4025286 (build/ a fresh link,
+123 minutes of wall time), unless the first closing run (commit cd5d34f, 131 minutes) or a
+development build is named. The two differ in one point of the base: since 4025286 each
+tie-high spare drives a net of its own (section Sign-off). Their partitions are the same
+to the cell; their tops are not, since the top's flow met the new nets from placement on.
 
 Spare cells
 -----------
@@ -37,8 +39,8 @@ wide and 0.79 um2. Every input is on the group's tie-low net, and every output i
 
 The spare check (``make c0-spares``) found every group whole, fixed and tied, the
 farthest point of the partition's rows 14.68 um from a group (46,854 points) and of the
-top's 19.83 um (193,381 points), and at least seven groups within 20 um of each of the
-32 read-data registers. Its failing cases, a group taken away and a spare input cut from
+top's 19.83 um (193,381 points), and at least six groups within 20 um of each of the
+32 read-data registers (seven in the first closing run). Its failing cases, a group taken away and a spare input cut from
 its tie, both failed.
 
 Placement of the spares
@@ -100,7 +102,7 @@ the constraints' 10 ps instead of 15.
 C0 before and after
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: C0 in release 1.2 (closing run at abdf092) and with spares (closing run at cd5d34f)
+.. list-table:: C0 in release 1.2 (closing run at abdf092) and with spares (closing run at 4025286)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -113,17 +115,17 @@ C0 before and after
      - 22.50
      - 22.43
      - 103.35
-     - 103.07
+     - 103.08
    * - setup at SS (ps)
      - +39.4
      - +38.5
      - +46.4
-     - +115.6
+     - +86.7
    * - hold at FF, 10 ps uncertainty (ps)
      - +12.6
      - +8.2
      - +9.1
-     - +6.3
+     - +5.2
    * - static IR drop
      - 0.21%
      - 0.22%
@@ -133,7 +135,7 @@ C0 before and after
      - 53.7%; 21,606
      - 53.9%; 22,154
      - 20,820 cells
-     - 21,896 cells
+     - 21,853 cells
    * - mutants all, control
      - 28 of 30, 18 of 20
      - 28 of 30, 18 of 20
@@ -143,20 +145,21 @@ C0 before and after
      - 128.1-180.5 ps
      - 115.0-181.2 ps
      - 242.4-317.6 ps; pins 110.4-145.8 ps
-     - 232.1-322.6 ps; pins 110.4-153.2 ps
+     - 224.7-314.1 ps; pins 107.7-134.6 ps
 
 The spare cells leave the partition's power and setup where they were and take 4 ps of
-its hold slack with the smaller hold margin. The top's setup is +115.6 ps against +46.4 ps
-and its hold +6.3 ps against +9.1 ps. Their worst paths were not compared with 1.2's. The clock windows got worse: the trees were
-built on a placement that the spares had moved.
+its hold slack with the smaller hold margin. The top's setup is +86.7 ps against +46.4 ps
+and its hold +5.2 ps against +9.1 ps (first closing run: +115.6 and +6.3 ps). Their worst
+paths were not compared with 1.2's. The clock windows moved: the trees were built on a
+placement that the spares had moved, and the top's now misses early where 1.2's passed.
 
 Clock windows
 -------------
 
 The plan's remaining kind of attempt is a clock ECO after routing, judged on extracted
-timing. It was tried at the top, on a copy of the routed C0 top (``make
-lfe_top_c0-clock-trial``, ``flow/eco/clock_trial.tcl``), where the partition pins miss by
-13 ps. Stage 2's pin (153.2 ps) hangs from a leaf buffer at the end of a 140 um wire; moving
+timing. It was tried at the top, on a copy of the first closing run's routed C0 top (``make
+lfe_top_c0-clock-trial``, ``flow/eco/clock_trial.tcl``), where the partition pins missed
+by 13 ps. Stage 2's pin (153.2 ps) hangs from a leaf buffer at the end of a 140 um wire; moving
 the leaf's input one level up, to the net of its parent's driver, brought the pin to
 135.3 ps with no router violation and moved no other pin, which left 110.4 to 147.1 ps,
 stage 0's pin being the latest. Stage 0's leaf shares its parent with stage 1 and a staging
@@ -164,7 +167,31 @@ SRAM. Moving it up as well loaded that parent, so stage 1's pin went to 158.7 ps
 SRAM to 334.6 ps. A larger leaf left 9 router violations, since a resized cell needs
 legalization first, and a move toward its driver found no legal site in the 5 um strip
 beside the stage. None of the trials is kept, and the partition's own window was not
-tried. signoff/pending lists the windows for C0 and for C1, which has the base's trees.
+tried in that run. The second closing run's base, on which no clock ECO was tried,
+misses differently: its top's sinks at 224.7 to 314.1 ps and its partition pins at 107.7
+to 134.6 ps are early where the first's were late. signoff/pending lists the windows
+for C0 and for C1, which has the base's trees.
+
+The partition's window was tried afterwards on a development build of the base with
+tie-high nets (commit 4025286), not in a closing run. Its early end is an SRAM: each SRAM
+gate hangs from the nearest net at its height, and bank 2's gate from a BUFx6f net at
+79.8 ps, so that its macro was clocked at 115.0 ps early and 133.5 ps late. Without the
+SRAMs the registers span 123.6 to 181.2 ps at SS, early and late derates included, which
+leaves 2.4 ps of the 60 ps window. A what-if on the routed partition (the same wires,
+cells swapped in the timer) found no size that helps the late end: a larger root buffer
+gave -0.3 ps at best and up to +6.4 ps, and larger or smaller leaf buffers of the latest
+group, or larger parents, +0.5 to +5.4 ps. In a copy of the tree's finishing script,
+the three gates whose macros the placement's estimate clocked before 155 ps late were fed
+through a BUFx4f of their own: the partition then read 124.4 to 180.7 ps with its SRAM
+pins at 126.6 to 158.2 ps. The top, laid out again on those views, came out 15 to 27 ps
+later than on the base's: clk_core sinks at 252.8 to 333.7 ps, partition pins at 125.7 to
+150.0 ps and staging SRAMs at 278.4 to 333.6 ps. With its staging SRAM gates a level
+higher it read 252.2 to 324.5 ps, 125.0 to 148.9 ps and 260.9 to 322.3 ps; moving each
+partition pin's last buffer halfway along its 100 um wire made stage 0's estimate later
+(166.6 to 179.6 ps) and left the pins at 122.3 to 150.9 ps; and the clock ECO trial's
+retap of stage 0's leaf put that pin at 135.3 ps but loaded the parent that it shares
+with stage 1 (161.3 ps). None of it is kept: the base misses each window by 5.3 ps at
+most, and these builds missed the top's by up to 13.7 ps.
 
 The metal-only ECO
 ------------------
@@ -204,7 +231,7 @@ cells, every reused net read through a spare buffer beside its driver.
    * - g10
      - buffer of the read enable
      - ``spare_g059_buf``
-     - (48.0, 134.1)
+     - (47.9, 134.1)
    * - g2
      - NOR2 of g9 and g0
      - ``spare_g036_nor2``
@@ -215,29 +242,30 @@ cells, every reused net read through a spare buffer beside its driver.
      - (38.2, 151.6)
    * - g4
      - AND of g10 and g3 (AO22)
-     - ``spare_g061_ao22``
-     - (35.9, 133.5)
+     - ``spare_g062_ao22``
+     - (35.7, 133.8)
    * - g5 to g8
      - D | g4 for bits 0, 14, 8, 9 (AO22 with tie-high)
-     - ``spare_g059``, ``g058``, ``g063``, ``g062`` ``_ao22``
-     - 0.6 to 2.2 um from their registers
+     - ``spare_g059``, ``g058``, ``g063``, ``g061`` ``_ao22``
+     - 0.7 to 2.5 um from their registers
 
 The ECO used 11 cells of 7 groups. Each group's other cells stay on its tie-low net, and
 the four groups of g5 to g8 drive their tie-high cells onto new nets. ``flow/eco/c1.tcl``
 reconnected them on C0's routed top, destroyed the wires of the 32 nets whose pins changed
-and routed them again incrementally: 0 router violations, 133,275 cells of which none was
-added, removed, resized or moved.
+and routed them again incrementally: 0 router violations, 132,598 cells of which none was
+added, removed, resized or moved (133,275 in the first closing run, where g4 was
+``spare_g061_ao22`` and g8 ``spare_g062_ao22``).
 
 Read path and transitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the router's extraction the ECO's nets reach 20.3 to 74.8 ps of transition at SS,
-the worst on g1's 28 um wire to g3. A first mapping, which read C0's nets directly and
+On the router's extraction the ECO's nets reach 19.7 to 77.4 ps of transition at SS,
+the worst on g1's 28 um wire to g3 (20.3 to 74.8 ps in the first closing run). A first mapping, which read C0's nets directly and
 placed each gate by the middle of its sources, drove the OR of bits 7 to 4 over 47 um
 and the read enable into four loads 15 um away, 151.8 and 95.5 ps against the 90 ps
 limit. The buffers beside the reused drivers and the second choice of each group by its
 longest connection cured both. The read path has 10 ns on ``clk_reg``: setup of the top
-stays at +116.4 ps at SS by the router's extraction, set by ``clk_core`` paths.
+is +79.6 ps at SS by the router's extraction after the ECO, set by ``clk_core`` paths.
 
 Sign-off
 --------
@@ -245,20 +273,20 @@ Sign-off
 .. image:: c1_top_final.png
    :width: 200
 
-The picture is C1's routed top from the closing run: partitions in blue, staging SRAMs in
-grey, standard-cell area in yellow, spare groups in cyan and the seven groups that the
-ECO used in magenta, in the elbow beside the register port.
+The picture is C1's routed top from the second closing run: partitions in blue, staging
+SRAMs in grey, standard-cell area in yellow, spare groups in cyan and the seven groups that
+the ECO used in magenta, in the elbow beside the register port.
 
-Lines of the closing run's log::
+Lines of the second closing run's log::
 
     SIGNOFF PASS lfe_stage_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lfe_top_c0: 30 passed; not applicable: antenna, rebuilt, faults, record
-    PASS  frozen       6 of 6 items passed, 211 s
+    PASS  frozen       6 of 6 items passed, 177 s
     SIGNOFF PASS lfe_top_c1: 30 passed; not applicable: antenna, rebuilt, faults, record
-    FAIL clock tree lfe_top partition pins at SS: 110.4 to 153.2 ps (window 110 to 140 ps)
+    FAIL clock tree lfe_top partition pins at SS: 107.7 to 134.6 ps (window 110 to 140 ps)
     C1 bench fails on C0's RTL as it should
 
-.. list-table:: Closing run at cd5d34f
+.. list-table:: Closing runs at 4025286 and, where it differs, cd5d34f
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -272,20 +300,20 @@ Lines of the closing run's log::
      - SIGNOFF PASS, 30 passed
    * - power at TT
      - 22.43 mW
-     - 103.07 mW
-     - 103.07 mW
+     - 103.08 mW (103.07)
+     - 103.08 mW (103.07)
    * - setup at SS; hold at FF
      - +38.5 ps; +8.2 ps
-     - +115.6 ps; +6.3 ps
-     - +115.6 ps; +6.3 ps
+     - +86.7 ps; +5.2 ps (+115.6; +6.3)
+     - +86.7 ps; +5.2 ps (+115.6; +6.3)
    * - static IR drop
      - 0.22%
      - 0.73%
      - 0.73%
    * - placed cells; utilization
      - 22,154; 53.9%
-     - 21,896
-     - 21,896
+     - 21,853 (21,896)
+     - 21,853 (21,896)
    * - coverage lines/branches; mutants all, control
      - 100/100%; 28 of 30, 18 of 20
      - 98.9/98.5%; 29 of 30, 17 of 20
@@ -294,39 +322,46 @@ Lines of the closing run's log::
      - outline, ports, pins, pin order kept against A0
      - outline, ports, pins, pin order kept against A0
      - outline, ports, pins, pin order, clock tree and base layers kept against C0's
-       routed top; 4 cells added, 0 removed, 0 resized, 0 moved, 32 nets rerouted
+       routed top; 0 cells added, 0 removed, 0 resized, 0 moved, 32 nets rerouted
+       (4 counted added at cd5d34f)
 
 C1's transition check passed with no violation, and its equivalence of the final netlist
 with the synthesized patched RTL passed, as did its bench (16 runs with
 ``+test=revision``) on the RTL and the gate simulation of the final netlist. Its power
-equals C0's to the microwatt at this workload, which never reads 0x0C.
+equals C0's to the microwatt at this workload, which never reads 0x0C. The records of
+``runs/signoff.csv`` are the second run's; its partition figures equal the first's.
 
-The frozen figures count four cells added where none was: the four tie-high spares whose
-AO22 the ECO uses had no net at all in the base (64 tie-high spares are written with no
-connection in C0's netlist, 60 in C1's), so the comparison of the netlists first meets
-them in C1. base_layers, which compares the cells and their places, passed with 0
-changes, and ``flow/eco/c1.tcl`` counted 133,275 cells before and after. The sources
-after the closing run give every tie-high spare its own net in the base, which the spare
-check now requires (it fails the closing run's base on it), so that a metal fix joins
-loads to that net and the cell keeps its connection. A development build of C0 and C1
-with that base (make c0-build lfe_top_c1-eco after the commit of the closing run's
-records) gave the same partition to the cell (22,154 cells, 53.9%), while the top's flow
-came out differently: 132,598 cells, the ECO rounds ending at +75.8 ps of setup and
-+5.2 ps of hold by the router's extraction, clk_core sinks at 224.7 to 314.1 ps and
-partition pins at 107.7 to 134.6 ps. C1's ECO on it used the same 11 spares with no
-cell changed (worst ECO net 77.4 ps). No sign-off has run on that build, and the figure
-stays listed in signoff/pending until a closing run shows it.
+In the first closing run the frozen figures counted four cells added where none was: the
+four tie-high spares whose AO22 the ECO uses had no net at all in that base (64
+tie-high spares were written with no connection in C0's netlist, 60 in C1's), so the
+comparison of the netlists first met them in C1, while base_layers, which compares the
+cells and their places, passed with 0 changes, and ``flow/eco/c1.tcl`` counted 133,275
+cells before and after. Commit ce3a1cc gives every tie-high spare its own net in the
+base, which the spare check requires (it fails the first run's base on it), so that a
+metal fix joins loads to that net and the cell keeps its connection. With it the second
+closing run counts 0 cells added, removed, resized and moved. The partition came out the
+same to the cell (22,154 cells, 53.9%), while the top's flow came out differently from
+placement on: 132,598 cells in all against 133,275, +86.7 ps of setup and +5.2 ps of hold
+by sign-off against +115.6 and +6.3 ps, clk_core sinks at 224.7 to 314.1 ps and
+partition pins at 107.7 to 134.6 ps against 232.1 to 322.6 ps and 110.4 to 153.2 ps.
+C1's ECO on it used the same seven groups and 11 spare cells, with two AO22 of them in
+swapped groups (the table above).
 
-Own checks of the run: the partition's utilization (53.9%), hold buffers (1.79% and
-3.73%), SLVT (5.8% and 3.6%), scan shift of every chain, the four-state reset, flat
-timing of C0 (setup +42.5 ps, hold +6.3 ps in ``func``), C0's logic power (5.909 mW,
-32.0% under A0's 8.690 mW) and the spare check of both levels passed. The clock checks
-of both C0 levels and of C1's top failed on the windows above. C1's own checks gave the spare cells it used (the table above), flat timing of C1's top
-with C0's partitions (setup +42.5 ps at SS, hold +6.3 ps at FF in ``func``; +593.7 and
-+6.3 ps in ``shift``) and its clock trees, which are C0's. Every failing case of C0 and
-C1 failed as it must: a spare group taken away, a spare input cut from its tie, a held-open
-SRAM gate, late partition pins, a cut power file, A0's logic power against itself, C0's top
-against itself as a difference, and C1's bench on C0's RTL.
+Own checks of the second run: the partition's utilization (53.9%), hold buffers (1.79%
+and 3.93%), SLVT (5.8% and 3.3%), scan shift of every chain, the four-state reset, flat
+timing of C0 (setup +42.5 ps, hold +5.2 ps in ``func``; +587.8 and +5.2 ps in
+``shift``), C0's logic power (5.909 mW, 32.0% under A0's 8.690 mW) and the spare check of
+both levels passed. The clock checks of both C0 levels and of C1's top failed on the
+windows: the partition's sinks at 115.0 to 181.2 ps and its SRAM pins at 115.0 to
+157.4 ps (window 120 to 180 ps), the top's clk_core sinks at 224.7 to 314.1 ps (230 to
+320 ps) and its partition pins at 107.7 to 134.6 ps (110 to 140 ps); the top's staging
+SRAMs at 260.9 to 314.1 ps passed. C1's own checks gave the spare cells it used (the
+table above), flat timing of C1's top with C0's partitions (setup +42.5 ps at SS, hold
++5.2 ps at FF in ``func``; +587.8 and +5.2 ps in ``shift``) and its clock trees, which
+are C0's. Every failing case of C0 and C1 failed as it must: a spare group taken away, a
+spare input cut from its tie, a held-open SRAM gate, late partition pins, a cut power
+file, A0's logic power against itself, C0's top against itself as a difference, and
+C1's bench on C0's RTL. make exited 2 on the clock checks alone.
 
 What failed or went unchecked
 -----------------------------
@@ -342,5 +377,9 @@ What failed or went unchecked
   0x4300) each failed the revision test by hand, outside the sign-off.
 * Release 1.3, the ``signoff run --release`` of all nine configurations, was not run.
 * CI, with C1's bench, mutants and coverage, the proof of C1's top and the spare check of
-  the placed partition added, took 28 minutes from a clean clone while the closing run
-  shared the machine. Its time on an idle machine was not measured.
+  the placed partition added, took 28 minutes from a clean clone while the first closing
+  run shared the machine, and 27 minutes at ce3a1cc with the machine otherwise idle, over
+  its aim of 20. Since commit 4bd483f its benches run beside the layout and proof
+  targets. A clean clone then passed in 31 minutes while the second closing run's top
+  sign-offs shared the machine, its benches with mutants taking up to 1,684 s against
+  931 s alone. Its time on an idle machine was not measured.

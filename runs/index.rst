@@ -370,6 +370,94 @@ whose outline is recorded in Top outline.
      - 0
      - not recorded
      - 2,843.1
+   * - stage C0
+     - ``lfe_stage``
+     - revision C0, closing run at abdf092 (C0)
+     - GDS, sign-off
+     - +39.4
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - not recorded
+     - 2,878.1
+   * - top C0
+     - ``lfe_top``
+     - revision C0 on the partition's C0 views, after its closing ECO, closing run at abdf092 (C0)
+     - GDS, sign-off
+     - +46.4
+     - 0
+     - +9.1
+     - incremental
+     - 0
+     - not recorded
+     - 2,817.0
+   * - stage C0s
+     - ``lfe_stage``
+     - C0's base with spare cells, closing run at cd5d34f (Spare cells in C0's base and revision C1)
+     - GDS, sign-off
+     - +38.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - not recorded
+     - 2,898.2
+   * - top C0s
+     - ``lfe_top``
+     - C0's base with spare cells, tie-high spares without a net, closing run at cd5d34f
+     - GDS, sign-off
+     - +115.6
+     - 0
+     - +6.3
+     - incremental
+     - 0
+     - not recorded
+     - 2,926.6
+   * - top C1
+     - ``lfe_top``
+     - revision C1, metal-only ECO on top C0s, closing run at cd5d34f
+     - GDS, sign-off
+     - +115.6
+     - 0
+     - +6.3
+     - incremental
+     - 0
+     - not recorded
+     - 2,926.6
+   * - stage C0t
+     - ``lfe_stage``
+     - C0's base with a net for each tie-high spare, closing run at 4025286; the same cells as stage C0s
+     - GDS, sign-off
+     - +38.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - not recorded
+     - 2,898.2
+   * - top C0t
+     - ``lfe_top``
+     - C0's base with a net for each tie-high spare, closing run at 4025286
+     - GDS, sign-off
+     - +86.7
+     - 0
+     - +5.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
+   * - top C1t
+     - ``lfe_top``
+     - revision C1 on top C0t, closing run at 4025286
+     - GDS, sign-off
+     - +86.7
+     - 0
+     - +5.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
 
 Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
 synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
@@ -380,9 +468,10 @@ sign-off.
 
 In top R12 the top's ``clk_core`` registers are clocked at 243.1 to 316.7 ps at SS, and
 the partition pins at 134.5 to 143.1 ps (Top route 04, which also records R10' to R13).
-The last four rows are the closing run of A0 closure and B0, where setup, TNS and hold
-are the sign-off command's worst over both modes, hold at each revision's own
-uncertainty, and the DRC count is sign-off's.
+Rows stage A0 to top B0 are the closing run of A0 closure and B0, and rows stage HS and
+top HS the closing run of HS, where setup, TNS and hold are the sign-off command's worst
+over both modes, hold at each revision's own uncertainty, and the DRC count is
+sign-off's.
 
 The project's own checks are recorded in Own checks, and the first synthesis of both
 levels in First synthesis.
@@ -395,7 +484,13 @@ The release run of 1.2, ``make signoff SIGNOFF_FLAGS=--release`` from a clean ch
 of commit acc6164, is recorded in the release notes (Release 1.2): SIGNOFF PASS for all
 eight configurations, with every recorded figure equal.
 
-The closing run of C0's base with spare cells and of revision C1, ``make signoff-c1``
-from a clean checkout of commit cd5d34f, is recorded in ``runs/c1.rst``, with its
-figures in ``runs/signoff.csv`` under ``lfe_stage_c0``, ``lfe_top_c0`` and
-``lfe_top_c1``, which replace C0's figures of release 1.2 there.
+The closing runs of C0's base with spare cells and of revision C1, ``make signoff-c1``
+from clean checkouts of commits cd5d34f and 4025286, are recorded in ``runs/c1.rst``. The
+second gives each tie-high spare a net of its own, and its figures stand in
+``runs/signoff.csv`` under ``lfe_stage_c0``, ``lfe_top_c0`` and ``lfe_top_c1``, where
+they replace C0's figures of release 1.2 and those of the first run.
+
+Rows stage C0 to top C1t are the closing runs of C0 and C1, where setup, TNS and hold are
+the sign-off command's worst over both modes at 10 ps of hold uncertainty, the DRC
+count is sign-off's, and the tops' overflow column stands for the incremental routing
+of their ECOs.
