@@ -150,7 +150,11 @@ $(lfe_top_c0_eco_start)/6_final.odb: $(lfe_top_c0_results)/6_final.odb
 	cp $(addprefix $(lfe_top_c0_results)/6_final.,def spef v sdc) $(@D)/
 	cp $< $@
 
-$(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_c0.sdc
+# The clock ECO after it (flow/eco/clock_pins.tcl) sizes down the leaf buffer of a
+# partition clock pin while that partition's sinks are the block's earliest and come before
+# the clk_core window's 230 ps, judged on the extraction at SS.
+$(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_c0.sdc \
+                                      $(ROOT)/flow/eco/clock_pins.tcl
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(lfe_top_c0_eco_logs) $(lfe_top_c0_eco_reports)
 	ECO_START=$< ECO_SPEF=$(lfe_top_c0_eco_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc \
@@ -163,6 +167,11 @@ $(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROO
 	@last=$$(grep 'Number of violations' $(lfe_top_c0_eco_logs)/6_eco.log | tail -1); \
 	case "$$last" in *"violations = 0.") echo "lfe_top C0: routed without violations";; \
 	  *) echo "lfe_top C0: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
+	ECO_START=$@ ECO_SPEF=$(@D)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc ECO_CLOCK_EARLIEST=230 \
+	  ECO_CLOCK_LEAF_SIZES='BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL' \
+	  $(lfe_top_c0_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_pins.tcl" \
+	  > $(lfe_top_c0_eco_logs)/6_clock.log 2>&1 || (tail -30 $(lfe_top_c0_eco_logs)/6_clock.log; rm -f $@; false)
+	@grep '^clock eco' $(lfe_top_c0_eco_logs)/6_clock.log
 
 $(lfe_top_c0_eco_results)/6_final.gds: $(lfe_top_c0_eco_results)/6_final.odb
 	$(lfe_top_c0_eco_flow) do-gds > $(lfe_top_c0_eco_logs)/6_gds.log 2>&1 || (tail -20 $(lfe_top_c0_eco_logs)/6_gds.log; false)
