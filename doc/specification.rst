@@ -1314,7 +1314,11 @@ Each SRAM gate is placed beside its macro and fed from a free tree net three buf
 above the registers' nets. At the top the register gates stay on the root, where the tree
 builder balances their branches with the free registers and the partitions, and each
 staging SRAM gate is fed through a buffer of its own from a net three levels above the
-registers.
+registers. After the top's closing ECO a clock ECO works on the extracted timing at SS:
+while the block's earliest ``clk_core`` sinks are a partition's and come before 230 ps,
+the leaf buffer that drives that partition's clock pin alone takes the next smaller size
+(BUFx4f, BUFx3, BUFx2), stays on its site, and its two nets are routed again. It delays
+that pin alone, so the window's late end is left as the tree built it.
 
 Checks
 ~~~~~~

@@ -3,12 +3,15 @@ Spare cells in C0's base and revision C1
 
 C0's base at both levels gains groups of spare cells, and revision C1 is the first
 metal-only change on it: the read-only ``REVISION`` register at 0x0C, wired on C0's
-routed top from spare and tie cells. The figures below come from the second closing
-run, one ``make signoff-c1`` from a clean checkout of commit 4025286 (build/ a fresh link,
-123 minutes of wall time), unless the first closing run (commit cd5d34f, 131 minutes) or a
-development build is named. The two differ in one point of the base: since 4025286 each
-tie-high spare drives a net of its own (section Sign-off). Their partitions are the same
-to the cell; their tops are not, since the top's flow met the new nets from placement on.
+routed top from spare and tie cells. The figures below come from the third closing run,
+one ``make signoff-c1`` from a clean checkout of commit bb76674 (build/ a fresh link,
+114 minutes of wall time), unless the first (commit cd5d34f, 131 minutes) or the
+second closing run (commit 4025286, 123 minutes) or a development build is named. Each
+run's base differs from the one before in one point: since 4025286 each tie-high spare
+drives a net of its own (section Sign-off), and since bb76674 a clock ECO after the top's
+closing ECO delays an early partition pin (section Clock windows). Their partitions are
+the same to the cell; the first two tops are not, since the top's flow met the new nets
+from placement on, and the third is the second's with one leaf buffer sized down.
 
 Spare cells
 -----------
@@ -102,7 +105,7 @@ the constraints' 10 ps instead of 15.
 C0 before and after
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: C0 in release 1.2 (closing run at abdf092) and with spares (closing run at 4025286)
+.. list-table:: C0 in release 1.2 (closing run at abdf092) and with spares (closing run at bb76674)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -115,7 +118,7 @@ C0 before and after
      - 22.50
      - 22.43
      - 103.35
-     - 103.08
+     - 103.07
    * - setup at SS (ps)
      - +39.4
      - +38.5
@@ -145,13 +148,14 @@ C0 before and after
      - 128.1-180.5 ps
      - 115.0-181.2 ps
      - 242.4-317.6 ps; pins 110.4-145.8 ps
-     - 224.7-314.1 ps; pins 107.7-134.6 ps
+     - 230.5-314.1 ps; pins 112.5-134.6 ps
 
 The spare cells leave the partition's power and setup where they were and take 4 ps of
 its hold slack with the smaller hold margin. The top's setup is +86.7 ps against +46.4 ps
 and its hold +5.2 ps against +9.1 ps (first closing run: +115.6 and +6.3 ps). Their worst
 paths were not compared with 1.2's. The clock windows moved: the trees were built on a
-placement that the spares had moved, and the top's now misses early where 1.2's passed.
+placement that the spares had moved. The top's windows are inside after its clock ECO,
+and the partition's is missed by 5.0 ps early (an SRAM) and 1.2 ps late.
 
 Clock windows
 -------------
@@ -192,6 +196,20 @@ partition pin's last buffer halfway along its 100 um wire made stage 0's estimat
 retap of stage 0's leaf put that pin at 135.3 ps but loaded the parent that it shares
 with stage 1 (161.3 ps). None of it is kept: the base misses each window by 5.3 ps at
 most, and these builds missed the top's by up to 13.7 ps.
+
+On the second closing run's top the early end is stage 1: its pin at 107.7 ps early
+(123.3 ps late, 6 to 11 ps before the other three), and its partition's sinks behind it
+at 224.7 ps. The clock ECO trial sized that pin's leaf buffer down on a copy of the routed
+top, which delays the pin without touching another net: BUFx4f gave the block 227.6 ps
+and pins from 110.3 ps, BUFx3 228.2 and 110.6 ps, and BUFx2 230.5 and 112.5 ps, with
+every window of the top inside, 16.3 ps of transition at the pin, 0 router violations
+and setup and hold unchanged. That is kept as a stage of the base, ``flow/eco/clock_pins.tcl``
+after the top's closing ECO: while the block's earliest clk_core sink at SS is a
+partition's and comes before 230 ps, the leaf that drives that partition's pin alone
+takes the next smaller size of BUFx4f, BUFx3 and BUFx2, on its site, and its two nets
+are routed again and extracted. In the build of the third closing run it took stage 1's
+leaf from BUFx6f to BUFx2 in three steps (224.7, 227.6 and 229.7 ps, then 230.5 ps with
+stage 0 the earliest). The partition's own window stays missed, at 115.0 to 181.2 ps.
 
 The metal-only ECO
 ------------------
@@ -252,9 +270,10 @@ cells, every reused net read through a spare buffer beside its driver.
 The ECO used 11 cells of 7 groups. Each group's other cells stay on its tie-low net, and
 the four groups of g5 to g8 drive their tie-high cells onto new nets. ``flow/eco/c1.tcl``
 reconnected them on C0's routed top, destroyed the wires of the 32 nets whose pins changed
-and routed them again incrementally: 0 router violations, 132,598 cells of which none was
+and routed them again incrementally: 0 router violations, 132,601 cells of which none was
 added, removed, resized or moved (133,275 in the first closing run, where g4 was
-``spare_g061_ao22`` and g8 ``spare_g062_ao22``).
+``spare_g061_ao22`` and g8 ``spare_g062_ao22``; 132,598 in the second, whose top lacks
+the three fill cells that the clock ECO put beside the smaller leaf).
 
 Read path and transitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,20 +292,24 @@ Sign-off
 .. image:: c1_top_final.png
    :width: 200
 
-The picture is C1's routed top from the second closing run: partitions in blue, staging
+The picture is C1's routed top from the third closing run: partitions in blue, staging
 SRAMs in grey, standard-cell area in yellow, spare groups in cyan and the seven groups that
 the ECO used in magenta, in the elbow beside the register port.
 
-Lines of the second closing run's log::
+Lines of the third closing run's log::
 
     SIGNOFF PASS lfe_stage_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    clock eco: clkbuf_leaf_2_clk_core (u_stage1's clock pin) BUFx3_ASAP7_75t_SL -> BUFx2_ASAP7_75t_SL
+    clock eco: earliest clk_core sink u_stage0/clk_core at 230.5 ps (at least 230)
     SIGNOFF PASS lfe_top_c0: 30 passed; not applicable: antenna, rebuilt, faults, record
-    PASS  frozen       6 of 6 items passed, 177 s
+    PASS  frozen       6 of 6 items passed, 187 s
     SIGNOFF PASS lfe_top_c1: 30 passed; not applicable: antenna, rebuilt, faults, record
-    FAIL clock tree lfe_top partition pins at SS: 107.7 to 134.6 ps (window 110 to 140 ps)
+    FAIL clock tree lfe_stage clk_core at SS: insertion 115.0 to 181.2 ps, spread 66.2 ps, setup skew 111.6 ps, hold skew 56.7 ps (window 120 to 180 ps)
+    PASS clock tree lfe_top clk_core at SS: insertion 230.5 to 314.1 ps, spread 83.6 ps, setup skew 204.6 ps, hold skew -171.5 ps (window 230 to 320 ps)
+    PASS clock tree lfe_top partition pins at SS: 112.5 to 134.6 ps (window 110 to 140 ps)
     C1 bench fails on C0's RTL as it should
 
-.. list-table:: Closing runs at 4025286 and, where it differs, cd5d34f
+.. list-table:: Closing runs at bb76674 and, where it differs, cd5d34f (4025286 equal to bb76674 to 0.01 mW and 0.01 ps)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -300,8 +323,8 @@ Lines of the second closing run's log::
      - SIGNOFF PASS, 30 passed
    * - power at TT
      - 22.43 mW
-     - 103.08 mW (103.07)
-     - 103.08 mW (103.07)
+     - 103.07 mW (103.07)
+     - 103.07 mW (103.07)
    * - setup at SS; hold at FF
      - +38.5 ps; +8.2 ps
      - +86.7 ps; +5.2 ps (+115.6; +6.3)
@@ -329,7 +352,8 @@ C1's transition check passed with no violation, and its equivalence of the final
 with the synthesized patched RTL passed, as did its bench (16 runs with
 ``+test=revision``) on the RTL and the gate simulation of the final netlist. Its power
 equals C0's to the microwatt at this workload, which never reads 0x0C. The records of
-``runs/signoff.csv`` are the second run's; its partition figures equal the first's.
+``runs/signoff.csv`` are the third run's; its partition figures equal the first's and
+the second's.
 
 In the first closing run the frozen figures counted four cells added where none was: the
 four tie-high spares whose AO22 the ECO uses had no net at all in that base (64
@@ -339,7 +363,8 @@ cells and their places, passed with 0 changes, and ``flow/eco/c1.tcl`` counted 1
 cells before and after. Commit ce3a1cc gives every tie-high spare its own net in the
 base, which the spare check requires (it fails the first run's base on it), so that a
 metal fix joins loads to that net and the cell keeps its connection. With it the second
-closing run counts 0 cells added, removed, resized and moved. The partition came out the
+closing run counted 0 cells added, removed, resized and moved, as does the third. The
+partition came out the
 same to the cell (22,154 cells, 53.9%), while the top's flow came out differently from
 placement on: 132,598 cells in all against 133,275, +86.7 ps of setup and +5.2 ps of hold
 by sign-off against +115.6 and +6.3 ps, clk_core sinks at 224.7 to 314.1 ps and
@@ -347,26 +372,29 @@ partition pins at 107.7 to 134.6 ps against 232.1 to 322.6 ps and 110.4 to 153.2
 C1's ECO on it used the same seven groups and 11 spare cells, with two AO22 of them in
 swapped groups (the table above).
 
-Own checks of the second run: the partition's utilization (53.9%), hold buffers (1.79%
+Own checks of the third run: the partition's utilization (53.9%), hold buffers (1.79%
 and 3.93%), SLVT (5.8% and 3.3%), scan shift of every chain, the four-state reset, flat
 timing of C0 (setup +42.5 ps, hold +5.2 ps in ``func``; +587.8 and +5.2 ps in
 ``shift``), C0's logic power (5.909 mW, 32.0% under A0's 8.690 mW) and the spare check of
-both levels passed. The clock checks of both C0 levels and of C1's top failed on the
-windows: the partition's sinks at 115.0 to 181.2 ps and its SRAM pins at 115.0 to
-157.4 ps (window 120 to 180 ps), the top's clk_core sinks at 224.7 to 314.1 ps (230 to
-320 ps) and its partition pins at 107.7 to 134.6 ps (110 to 140 ps); the top's staging
-SRAMs at 260.9 to 314.1 ps passed. C1's own checks gave the spare cells it used (the
+both levels passed. The partition's clock check failed on its window: sinks at 115.0 to
+181.2 ps and SRAM pins at 115.0 to 157.4 ps against 120 to 180 ps. The top's, for C0 and
+for C1, passed: clk_core sinks at 230.5 to 314.1 ps (230 to 320 ps), staging SRAMs at
+260.9 to 314.1 ps and partition pins at 112.5 to 134.6 ps (110 to 140 ps); the second
+run's top, before the clock ECO, had missed at 224.7 to 314.1 ps and 107.7 to 134.6 ps. C1's own checks gave the spare cells it used (the
 table above), flat timing of C1's top with C0's partitions (setup +42.5 ps at SS, hold
 +5.2 ps at FF in ``func``; +587.8 and +5.2 ps in ``shift``) and its clock trees, which
 are C0's. Every failing case of C0 and C1 failed as it must: a spare group taken away, a
 spare input cut from its tie, a held-open SRAM gate, late partition pins, a cut power
 file, A0's logic power against itself, C0's top against itself as a difference, and
-C1's bench on C0's RTL. make exited 2 on the clock checks alone.
+C1's bench on C0's RTL. make exited 2 on the partition's clock check alone.
 
 What failed or went unchecked
 -----------------------------
 
-* The clock windows of C0's base, and so of C1, are missed (signoff/pending).
+* The partition's clock window of C0's base, and so of C1, is missed (signoff/pending).
+* The clock ECO of the top delays the earliest partition pin until the block's earliest
+  sink reaches 230 ps, which it passes by 0.5 ps; it has no margin past the window's edge
+  and no failing case of its own (the clock check's late-pin case holds the window).
 * The spare rule is not checked again on C1. Its record lists the cells used instead.
 * The proof of C1's synthesized top against its patched RTL runs with the equivalence
   tool's control rule off, because the top has two clocks, so pulses on clocks and resets
@@ -376,6 +404,9 @@ What failed or went unchecked
   new line at 0x0C; three planted faults of it (0x8C and 0x0D decoded too, the value
   0x4300) each failed the revision test by hand, outside the sign-off.
 * Release 1.3, the ``signoff run --release`` of all nine configurations, was not run.
+* ``make handoff`` ran end to end on the second closing run's build (23 minutes, exit 0),
+  where it built B0 and HS as well and wrote every view of all nine sets. The C0 and C1
+  sets of the third run's base, with the top's clock ECO, were not written.
 * CI, with C1's bench, mutants and coverage, the proof of C1's top and the spare check of
   the placed partition added, took 28 minutes from a clean clone while the first closing
   run shared the machine, and 27 minutes at ce3a1cc with the machine otherwise idle, over

@@ -458,6 +458,28 @@ whose outline is recorded in Top outline.
      - 0
      - not recorded
      - 2,912.5
+   * - top C0e
+     - ``lfe_top``
+     - top C0t and the clock ECO that sizes stage 1's pin leaf down to BUFx2, closing run at bb76674
+     - GDS, sign-off
+     - +86.7
+     - 0
+     - +5.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
+   * - top C1e
+     - ``lfe_top``
+     - revision C1 on top C0e, closing run at bb76674
+     - GDS, sign-off
+     - +86.7
+     - 0
+     - +5.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
 
 Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
 synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
@@ -485,12 +507,14 @@ of commit acc6164, is recorded in the release notes (Release 1.2): SIGNOFF PASS 
 eight configurations, with every recorded figure equal.
 
 The closing runs of C0's base with spare cells and of revision C1, ``make signoff-c1``
-from clean checkouts of commits cd5d34f and 4025286, are recorded in ``runs/c1.rst``. The
-second gives each tie-high spare a net of its own, and its figures stand in
-``runs/signoff.csv`` under ``lfe_stage_c0``, ``lfe_top_c0`` and ``lfe_top_c1``, where
-they replace C0's figures of release 1.2 and those of the first run.
+from clean checkouts of commits cd5d34f, 4025286 and bb76674, are recorded in
+``runs/c1.rst``. The second gives each tie-high spare a net of its own, and the third
+adds the top's clock ECO. The third's figures stand in ``runs/signoff.csv`` under
+``lfe_stage_c0``, ``lfe_top_c0`` and ``lfe_top_c1``, where they replace C0's figures of
+release 1.2 and those of the earlier runs. Its partition is the same to the cell as
+the first two runs' (rows stage C0s and stage C0t).
 
-Rows stage C0 to top C1t are the closing runs of C0 and C1, where setup, TNS and hold are
+Rows stage C0 to top C1e are the closing runs of C0 and C1, where setup, TNS and hold are
 the sign-off command's worst over both modes at 10 ps of hold uncertainty, the DRC
 count is sign-off's, and the tops' overflow column stands for the incremental routing
 of their ECOs.

@@ -80,33 +80,33 @@ lfe_top_b0,synth_cells,10361
 lfe_top_b0,timed_endpoints,16036
 lfe_top_b0,wire_length_um,272945
 lfe_top_c0,bench_cycles_per_pixel,144
-lfe_top_c0,cell_area_um2,2912.54
+lfe_top_c0,cell_area_um2,2912.47
 lfe_top_c0,core_area_um2,171258
 lfe_top_c0,die_area_um2,173093
 lfe_top_c0,excepted_endpoints,908
 lfe_top_c0,exceptions,10
-lfe_top_c0,hold_slack_ns,0.005199
+lfe_top_c0,hold_slack_ns,0.005198
 lfe_top_c0,max_delays_ns,1
 lfe_top_c0,period_ns,1
-lfe_top_c0,power_mw,103.077
-lfe_top_c0,setup_slack_ns,0.086723
+lfe_top_c0,power_mw,103.074
+lfe_top_c0,setup_slack_ns,0.086726
 lfe_top_c0,synth_cells,10371
 lfe_top_c0,timed_endpoints,16060
-lfe_top_c0,wire_length_um,273135
+lfe_top_c0,wire_length_um,273138
 lfe_top_c1,bench_cycles_per_pixel,144
-lfe_top_c1,cell_area_um2,2912.54
+lfe_top_c1,cell_area_um2,2912.47
 lfe_top_c1,core_area_um2,171258
 lfe_top_c1,die_area_um2,173093
 lfe_top_c1,excepted_endpoints,908
 lfe_top_c1,exceptions,10
-lfe_top_c1,hold_slack_ns,0.005199
+lfe_top_c1,hold_slack_ns,0.005198
 lfe_top_c1,max_delays_ns,1
 lfe_top_c1,period_ns,1
-lfe_top_c1,power_mw,103.077
-lfe_top_c1,setup_slack_ns,0.086723
+lfe_top_c1,power_mw,103.074
+lfe_top_c1,setup_slack_ns,0.086726
 lfe_top_c1,synth_cells,10349
 lfe_top_c1,timed_endpoints,16060
-lfe_top_c1,wire_length_um,273341
+lfe_top_c1,wire_length_um,273344
 lfe_top_hs,bench_cycles_per_pixel,144
 lfe_top_hs,cell_area_um2,2843.1
 lfe_top_hs,core_area_um2,171258
