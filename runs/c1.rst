@@ -405,12 +405,16 @@ What failed or went unchecked
   0x4300) each failed the revision test by hand, outside the sign-off.
 * Release 1.3, the ``signoff run --release`` of all nine configurations, was not run.
 * ``make handoff`` ran end to end on the second closing run's build (23 minutes, exit 0),
-  where it built B0 and HS as well and wrote every view of all nine sets. The C0 and C1
-  sets of the third run's base, with the top's clock ECO, were not written.
+  where it built B0 and HS as well and wrote every view of all nine sets. On the third
+  run's build ``make handoff-lfe_stage-c0 handoff-lfe_top-c0 handoff-lfe_top-c1`` wrote
+  the C0 and C1 sets with the top's clock ECO (182 s, exit 0, nothing laid out again);
+  A0's, B0's and HS's sets were not written there.
 * CI, with C1's bench, mutants and coverage, the proof of C1's top and the spare check of
   the placed partition added, took 28 minutes from a clean clone while the first closing
   run shared the machine, and 27 minutes at ce3a1cc with the machine otherwise idle, over
   its aim of 20. Since commit 4bd483f its benches run beside the layout and proof
   targets. A clean clone then passed in 31 minutes while the second closing run's top
   sign-offs shared the machine, its benches with mutants taking up to 1,684 s against
-  931 s alone. Its time on an idle machine was not measured.
+  931 s alone, and a clean clone of d51faaf passed in 911 s (15 minutes) with the
+  machine otherwise idle, under the aim. While its benches ran, the load average reached
+  32 on 15 cores, so they oversubscribe the machine.
