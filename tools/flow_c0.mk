@@ -34,8 +34,22 @@ lfe_stage_c0-grt: lfe_stage_c0-cts
 lfe_stage_c0-route: lfe_stage_c0-grt
 	$(lfe_stage_c0_flow) route
 
+# The clock ECO after the final report (flow/eco/clock_sinks.tcl) sizes down tree buffers
+# while a sink lies outside the partition's window of 120 to 180 ps less 0.5 ps, judged on
+# the extraction at SS, on the final database in place. It changes nothing on a database
+# whose sinks already lie inside, so the step runs each time, and the second finish merges
+# the GDS again only where the ECO wrote a new DEF.
+lfe_stage_c0_clock_sizes = $(addsuffix _ASAP7_75t_SL,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f \
+                             BUFx16f BUFx24)
 lfe_stage_c0-final: lfe_stage_c0-route
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_c0_logs)/5_2_route.log
+	$(lfe_stage_c0_flow) finish
+	ECO_START=$(lfe_stage_c0_results)/6_final.odb ECO_SPEF=$(lfe_stage_c0_results)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/lfe_stage_c0.sdc ECO_CLOCK_WINDOW='120 180' ECO_CLOCK_GUARD=0.5 \
+	  ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25 \
+	  $(lfe_stage_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
+	  > $(lfe_stage_c0_logs)/6_clock.log 2>&1 || (tail -30 $(lfe_stage_c0_logs)/6_clock.log; false)
+	@grep '^clock eco' $(lfe_stage_c0_logs)/6_clock.log
 	$(lfe_stage_c0_flow) finish
 	ln -sf $(lfe_stage_c0_results)/6_final.def $(lfe_stage_c0_pnr)/final.def
 	ln -sf $(lfe_stage_c0_results)/6_final.gds $(lfe_stage_c0_pnr)/final.gds
@@ -150,11 +164,12 @@ $(lfe_top_c0_eco_start)/6_final.odb: $(lfe_top_c0_results)/6_final.odb
 	cp $(addprefix $(lfe_top_c0_results)/6_final.,def spef v sdc) $(@D)/
 	cp $< $@
 
-# The clock ECO after it (flow/eco/clock_pins.tcl) sizes down the leaf buffer of a
-# partition clock pin while that partition's sinks are the block's earliest and come before
-# the clk_core window's 230 ps, judged on the extraction at SS.
+# The clock ECO after it (flow/eco/clock_sinks.tcl) sizes down tree buffers on the paths
+# of the earliest and latest sinks while a clk_core sink of the block lies outside 230 to
+# 320 ps, or a partition pin outside 110 to 140 ps, less 0.5 ps, judged on the extraction
+# at SS.
 $(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_c0.sdc \
-                                      $(ROOT)/flow/eco/clock_pins.tcl
+                                      $(ROOT)/flow/eco/clock_sinks.tcl
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(lfe_top_c0_eco_logs) $(lfe_top_c0_eco_reports)
 	ECO_START=$< ECO_SPEF=$(lfe_top_c0_eco_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc \
@@ -167,9 +182,10 @@ $(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROO
 	@last=$$(grep 'Number of violations' $(lfe_top_c0_eco_logs)/6_eco.log | tail -1); \
 	case "$$last" in *"violations = 0.") echo "lfe_top C0: routed without violations";; \
 	  *) echo "lfe_top C0: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
-	ECO_START=$@ ECO_SPEF=$(@D)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc ECO_CLOCK_EARLIEST=230 \
-	  ECO_CLOCK_LEAF_SIZES='BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL' \
-	  $(lfe_top_c0_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_pins.tcl" \
+	ECO_START=$@ ECO_SPEF=$(@D)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc ECO_CLOCK_WINDOW='230 320' \
+	  ECO_CLOCK_PIN_WINDOW='$(c0_stage_pin_window)' ECO_CLOCK_GUARD=0.5 ECO_CLOCK_CANDIDATES=paths \
+	  ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25 \
+	  $(lfe_top_c0_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
 	  > $(lfe_top_c0_eco_logs)/6_clock.log 2>&1 || (tail -30 $(lfe_top_c0_eco_logs)/6_clock.log; rm -f $@; false)
 	@grep '^clock eco' $(lfe_top_c0_eco_logs)/6_clock.log
 
