@@ -38,17 +38,20 @@ lfe_stage_c0-route: lfe_stage_c0-grt
 # while a sink lies outside the partition's window of 120 to 180 ps less 0.5 ps, judged on
 # the extraction at SS, on the final database in place. It changes nothing on a database
 # whose sinks already lie inside, so the step runs each time, and the second finish merges
-# the GDS again only where the ECO wrote a new DEF.
+# the GDS again only where the ECO wrote a new DEF. Its log starts anew with each final
+# report and keeps the later runs on the same database below the first.
 lfe_stage_c0_clock_sizes = $(addsuffix _ASAP7_75t_SL,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f \
                              BUFx16f BUFx24)
 lfe_stage_c0-final: lfe_stage_c0-route
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_c0_logs)/5_2_route.log
 	$(lfe_stage_c0_flow) finish
+	log=$(lfe_stage_c0_logs)/6_clock.log; \
+	if [ ! -f $$log ] || [ $(lfe_stage_c0_logs)/6_report.log -nt $$log ]; then : > $$log; fi; \
 	ECO_START=$(lfe_stage_c0_results)/6_final.odb ECO_SPEF=$(lfe_stage_c0_results)/6_final.spef \
 	  ECO_SDC=$(ROOT)/constraints/lfe_stage_c0.sdc ECO_CLOCK_WINDOW='120 180' ECO_CLOCK_GUARD=0.5 \
 	  ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25 \
 	  $(lfe_stage_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
-	  > $(lfe_stage_c0_logs)/6_clock.log 2>&1 || (tail -30 $(lfe_stage_c0_logs)/6_clock.log; false)
+	  >> $$log 2>&1 || (tail -30 $$log; false)
 	@grep '^clock eco' $(lfe_stage_c0_logs)/6_clock.log
 	$(lfe_stage_c0_flow) finish
 	ln -sf $(lfe_stage_c0_results)/6_final.def $(lfe_stage_c0_pnr)/final.def
