@@ -326,11 +326,11 @@ Testbench runs are named by their ``+test=`` argument.
      - C1 keeps C0's top clock tree and partition, so it inherits C0's two missed clock
        windows, which no metal change can move.
      - serious
-     - The windows are measured again on the base with spares. A clock ECO after the
-       top's routing, on extracted timing, sizes down the leaf of a partition pin that
-       clocks the block's earliest sinks before 230 ps (``flow/eco/clock_pins.tcl``), and
-       the top's windows pass with it. The partition's window stays missed, and C1 is
-       listed on it.
+     - The windows are measured again on the base with spares. A clock ECO after routing
+       at each level, on extracted timing, sizes tree buffers down until every sink lies
+       in its window, and at the top every partition pin in 110 to 140 ps
+       (``flow/eco/clock_sinks.tcl``). Every window of C0 passes with it, and C1 keeps
+       them, since its metal change moves no insertion.
      - own clock checks of ``lfe_stage_c0`` and ``lfe_top_c0`` on the base; signoff/pending
    * - M3
      - A spare flop has no clock, and joining one to the frozen tree fails the clock-tree

@@ -1314,11 +1314,23 @@ Each SRAM gate is placed beside its macro and fed from a free tree net three buf
 above the registers' nets. At the top the register gates stay on the root, where the tree
 builder balances their branches with the free registers and the partitions, and each
 staging SRAM gate is fed through a buffer of its own from a net three levels above the
-registers. After the top's closing ECO a clock ECO works on the extracted timing at SS:
-while the block's earliest ``clk_core`` sinks are a partition's and come before 230 ps,
-the leaf buffer that drives that partition's clock pin alone takes the next smaller size
-(BUFx4f, BUFx3, BUFx2), stays on its site, and its two nets are routed again. It delays
-that pin alone, so the window's late end is left as the tree built it.
+registers.
+
+The tree builder balances on its own estimate, and leaves each level's sinks a few ps
+wider than its window. A clock ECO therefore follows routing at each level, the
+partition's after its final report and the top's after its closing ECO, and works on the
+extracted timing at SS as the own clock check reads it (early derates for the earliest
+sink, late ones for the latest, SRAM clock pins included, and at the top the
+partitions' sinks through their views' internal latency). While a sink lies outside the
+level's window less 0.5 ps, or at the top a partition pin outside 110 to 140 ps less
+0.5 ps, the tree buffer whose size one or two steps smaller narrows the miss most is
+taken down to it. A smaller buffer delays its own branch and unloads its parent's net,
+which brings the parent's other branches earlier, so both ends of the window can move.
+A move stands only while hold at FF loses at most 1 ps, setup at SS stays above 25 ps
+and no transition limit is broken. The smaller cell stays on its site, the nets at each
+changed buffer are routed again and the level is extracted before the next round. At the
+top only the buffers that drive or hang from a net on the clock paths of the span's two
+ends and of the earliest and latest partition pins are tried.
 
 Checks
 ~~~~~~

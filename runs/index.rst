@@ -480,6 +480,39 @@ whose outline is recorded in Top outline.
      - 0
      - not recorded
      - 2,912.5
+   * - stage C0k
+     - ``lfe_stage``
+     - stage C0t and the clock ECO that sizes four tree buffers down, closing run at ef7fe1c
+     - GDS, sign-off
+     - +41.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not recorded
+     - 2,897.9
+   * - top C0k
+     - ``lfe_top``
+     - C0's top laid out on stage C0k's views, with the clock ECO that sizes three tree buffers down, closing run at ef7fe1c
+     - GDS, sign-off
+     - +52.9
+     - 0
+     - +8.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,876.0
+   * - top C1k
+     - ``lfe_top``
+     - revision C1 on top C0k, closing run at ef7fe1c
+     - GDS, sign-off
+     - +52.9
+     - 0
+     - +8.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,876.0
 
 Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
 synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
@@ -507,14 +540,16 @@ of commit acc6164, is recorded in the release notes (Release 1.2): SIGNOFF PASS 
 eight configurations, with every recorded figure equal.
 
 The closing runs of C0's base with spare cells and of revision C1, ``make signoff-c1``
-from clean checkouts of commits cd5d34f, 4025286 and bb76674, are recorded in
-``runs/c1.rst``. The second gives each tie-high spare a net of its own, and the third
-adds the top's clock ECO. The third's figures stand in ``runs/signoff.csv`` under
-``lfe_stage_c0``, ``lfe_top_c0`` and ``lfe_top_c1``, where they replace C0's figures of
-release 1.2 and those of the earlier runs. Its partition is the same to the cell as
-the first two runs' (rows stage C0s and stage C0t).
+from clean checkouts of commits cd5d34f, 4025286, bb76674 and ef7fe1c, are recorded in
+``runs/c1.rst``. The second gives each tie-high spare a net of its own, the third adds
+the top's clock ECO, and the fourth the clock ECO at both levels that sizes tree buffers
+down until every sink lies in its window. The fourth's figures stand in
+``runs/signoff.csv`` under ``lfe_stage_c0``, ``lfe_top_c0`` and ``lfe_top_c1``, where
+they replace C0's figures of release 1.2 and those of the earlier runs. The partitions
+of the first three runs are the same to the cell (rows stage C0s and stage C0t), and the
+fourth's is theirs with four tree buffers sized down (row stage C0k).
 
-Rows stage C0 to top C1e are the closing runs of C0 and C1, where setup, TNS and hold are
+Rows stage C0 to top C1k are the closing runs of C0 and C1, where setup, TNS and hold are
 the sign-off command's worst over both modes at 10 ps of hold uncertainty, the DRC
 count is sign-off's, and the tops' overflow column stands for the incremental routing
 of their ECOs.

@@ -26,18 +26,18 @@ lfe_stage_b0,synth_cells,14494
 lfe_stage_b0,timed_endpoints,13010
 lfe_stage_b0,wire_length_um,117773
 lfe_stage_c0,bench_cycles_per_pixel,144
-lfe_stage_c0,cell_area_um2,2898.2
+lfe_stage_c0,cell_area_um2,2897.88
 lfe_stage_c0,core_area_um2,12101.8
 lfe_stage_c0,die_area_um2,12254.9
 lfe_stage_c0,excepted_endpoints,0
 lfe_stage_c0,exceptions,2
-lfe_stage_c0,hold_slack_ns,0.008217
+lfe_stage_c0,hold_slack_ns,0.007431
 lfe_stage_c0,period_ns,1
-lfe_stage_c0,power_mw,22.4298
-lfe_stage_c0,setup_slack_ns,0.038475
+lfe_stage_c0,power_mw,22.42
+lfe_stage_c0,setup_slack_ns,0.04123
 lfe_stage_c0,synth_cells,15176
 lfe_stage_c0,timed_endpoints,13056
-lfe_stage_c0,wire_length_um,121770
+lfe_stage_c0,wire_length_um,121775
 lfe_stage_hs,bench_cycles_per_pixel,144
 lfe_stage_hs,cell_area_um2,2904.74
 lfe_stage_hs,core_area_um2,12101.8
@@ -80,33 +80,33 @@ lfe_top_b0,synth_cells,10361
 lfe_top_b0,timed_endpoints,16036
 lfe_top_b0,wire_length_um,272945
 lfe_top_c0,bench_cycles_per_pixel,144
-lfe_top_c0,cell_area_um2,2912.47
+lfe_top_c0,cell_area_um2,2876.02
 lfe_top_c0,core_area_um2,171258
 lfe_top_c0,die_area_um2,173093
 lfe_top_c0,excepted_endpoints,908
 lfe_top_c0,exceptions,10
-lfe_top_c0,hold_slack_ns,0.005198
+lfe_top_c0,hold_slack_ns,0.008201
 lfe_top_c0,max_delays_ns,1
 lfe_top_c0,period_ns,1
-lfe_top_c0,power_mw,103.074
-lfe_top_c0,setup_slack_ns,0.086726
+lfe_top_c0,power_mw,103.035
+lfe_top_c0,setup_slack_ns,0.05287
 lfe_top_c0,synth_cells,10371
 lfe_top_c0,timed_endpoints,16060
-lfe_top_c0,wire_length_um,273138
+lfe_top_c0,wire_length_um,272350
 lfe_top_c1,bench_cycles_per_pixel,144
-lfe_top_c1,cell_area_um2,2912.47
+lfe_top_c1,cell_area_um2,2876.02
 lfe_top_c1,core_area_um2,171258
 lfe_top_c1,die_area_um2,173093
 lfe_top_c1,excepted_endpoints,908
 lfe_top_c1,exceptions,10
-lfe_top_c1,hold_slack_ns,0.005198
+lfe_top_c1,hold_slack_ns,0.008201
 lfe_top_c1,max_delays_ns,1
 lfe_top_c1,period_ns,1
-lfe_top_c1,power_mw,103.074
-lfe_top_c1,setup_slack_ns,0.086726
+lfe_top_c1,power_mw,103.035
+lfe_top_c1,setup_slack_ns,0.05287
 lfe_top_c1,synth_cells,10349
 lfe_top_c1,timed_endpoints,16060
-lfe_top_c1,wire_length_um,273344
+lfe_top_c1,wire_length_um,272556
 lfe_top_hs,bench_cycles_per_pixel,144
 lfe_top_hs,cell_area_um2,2843.1
 lfe_top_hs,core_area_um2,171258
