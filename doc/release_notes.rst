@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into C0's base at both levels, closes C0's clock windows
+with a clock ECO after routing at each level, and adds revision C1, the first metal-only
+change on that base: the read-only ``REVISION`` register at 0x0C of the register port
+(Integration notes, sections Spare cells and Revision C1; ``runs/c1.rst``). A0, B0 and
+HS are unchanged. One ``make signoff-c1`` from a clean checkout of commit ef7fe1c
+(114 minutes of wall time) was the closing run of C0 with spares and of C1, whose
+figures are recorded in ``runs/signoff.csv``. The release verdicts come from one ``make
+signoff`` from a clean checkout of commit a7adf64 with ``SIGNOFF_FLAGS=--release``
+(build/ a fresh link, 221 minutes of wall time). a7adf64 differs from ef7fe1c in run
+records, documents and the log handling of the partition's clock ECO only. That run
+built all nine configurations from the sources, ran ``signoff run --release`` on each,
+whose record check holds the run's main figures to ``runs/signoff.csv``, and ran the own
+checks of every revision and grade with their failing cases (excerpts of its reports in
+``runs/release_1_3.rst``). A first release run, from
+commit e8667e2, was stopped after three verdicts (SIGNOFF PASS for ``lfe_stage``,
+``lfe_top`` and ``lfe_stage_b0``) when the clock ECO changed C0's base; its verdicts
+count for nothing here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - level
+     - revision
+     - verdict of the recording run
+     - release verdict, a7adf64
+   * - ``lfe_stage``
+     - A0
+     - SIGNOFF PASS, 28 passed (e64a129)
+     - SIGNOFF PASS, 29 passed
+   * - ``lfe_top``
+     - A0
+     - SIGNOFF PASS, 29 passed (e64a129)
+     - SIGNOFF PASS, 30 passed
+   * - ``lfe_stage``
+     - B0
+     - SIGNOFF PASS, 29 passed (e64a129)
+     - SIGNOFF PASS, 30 passed
+   * - ``lfe_top``
+     - B0
+     - SIGNOFF PASS, 30 passed (e64a129)
+     - SIGNOFF PASS, 31 passed
+   * - ``lfe_stage``
+     - HS
+     - SIGNOFF PASS, 29 passed (e64a129)
+     - SIGNOFF PASS, 30 passed
+   * - ``lfe_top``
+     - HS
+     - SIGNOFF PASS, 30 passed (e64a129)
+     - SIGNOFF PASS, 31 passed
+   * - ``lfe_stage``
+     - C0
+     - SIGNOFF PASS, 29 passed (ef7fe1c)
+     - SIGNOFF PASS, 30 passed
+   * - ``lfe_top``
+     - C0
+     - SIGNOFF PASS, 30 passed (ef7fe1c)
+     - SIGNOFF PASS, 31 passed
+   * - ``lfe_top``
+     - C1
+     - SIGNOFF PASS, 30 passed (ef7fe1c)
+     - SIGNOFF PASS, 31 passed
+
+Every own check of every revision and grade passed (75 checks, C0's and C1's clock
+windows among them: partition 120.8 to 179.4 ps, its SRAM pins 120.8 to 155.6 ps, the
+block's ``clk_core`` sinks 232.5 to 318.5 ps and the partition pins 115.1 to 134.4 ps),
+each of the 18 recorded failing cases failed as it must, C1's bench failed on C0's RTL
+at its ``REVISION`` read as it must, and make exited 0. The record check passed on each
+of the nine configurations, 140 figures in all.
+
+C0 with spares against its targets, from the closing run (the release run gave the same
+recorded figures; release 1.2's figure in brackets): workload power at TT 22.42 mW
+(22.50) for the partition and 103.04 mW (103.35) for the block, limits 28.7 and
+133.5 mW; the partition's logic power 5.90 mW, 32.1% under A0's 8.69 mW; setup at SS
++41.2 ps (+39.4) and +52.9 ps (+46.4), hold at FF with 10 ps of uncertainty +7.4 ps
+(+12.6) and +8.2 ps (+9.1); no transition, capacitance or fanout violation at 90 ps;
+static IR drop 0.22% and 0.73%; partition utilization 53.9% with the spares; SLVT 5.8%
+and 3.8%; hold buffers 1.79% and 3.24% of cell area; clock insertion at SS 120.8 to
+179.4 ps in the partition, 232.5 to 318.5 ps for the block's ``clk_core`` sinks and
+115.1 to 134.4 ps at the partition pins; outline, ports, pins and pin order held to
+A0's DEF at both levels.
+
+C1 against its targets, from the same run: ``REVISION`` reads 0x00004301 in the bench's
+five cases; the frozen table against C0's routed top counts no cell added, removed,
+moved or resized; 11 spare cells of 7 groups carry the change, and 32 nets were routed
+again; setup +52.9 ps and hold +8.2 ps at sign-off, flat timing with C0's partitions
++34.5 ps setup and +5.2 ps hold in ``func``; no transition violation; power, IR drop and
+the clock windows are C0's.
+
+Changes in 1.3:
+
+* Spare groups of ten RVT cells without a flop, inputs tied low, outputs open, fixed and
+  out of scan, repair and resizing: 21 in the partition, within 15 um of every point of
+  its rows, and 64 at the top, within 20 um of every point and at least three by each
+  read-data register of the register port (Design specification, section Spare cells).
+* Each tie-high spare drives a net of its own.
+* A clock ECO after routing, on extracted timing, sizes clock-tree buffers down at each
+  level of C0 until every sink lies in its window, the partition pins included.
+* Revision C1: ``REVISION`` at 0x0C reads 0x00004301; earlier revisions read 0 there
+  (Interfaces and registers). Its RTL and bench changes are patches that make applies to
+  copies.
+
+``signoff/pending`` is empty, so no sign-off item is open in any level, revision or grade.
+The limitations of release 1.2 stand for 1.3: requantizer-bound layers take C_out + 6
+cycles a pixel, SRAM figures rest on typical-only views, and the IR-drop share of the
+chip grid above the block has to be agreed with chip integration. A0's partition pins
+stay 1.1 ps past the window of 110 to 140 ps planned before layout, the limitation of
+release 1.0.
+
+The hand-off views of all nine configurations were built after the release run by
+``make handoff`` on that run's build (21.5 minutes, exit 0; none committed), C1's top in
+``build/handoff/lfe_top_c1``. That make did not stop at the views: the layout flow's GDS
+merge runs again on each call, A0's partition views are written by a rule that runs each
+time it is asked for, and later stages follow file dates, so A0's top was laid out again
+from its floorplan and the ECO stages of B0's, HS's, C0's and C1's tops and C0's
+partition clock ECO ran again. Each rebuilt DEF came out equal to the one that the
+release run signed off, in every component's master and place and in the routed nets,
+for all nine configurations, so the views belong to the signed-off layouts. The
+repeated work is an open weakness of the make files.
+
 Release 1.2
 -----------
 

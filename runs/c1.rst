@@ -459,9 +459,12 @@ What failed or went unchecked
   ``+test=mixed +seed=10`` for ``+test=revision +seed=12``. No mutant was drawn on the
   new line at 0x0C; three planted faults of it (0x8C and 0x0D decoded too, the value
   0x4300) each failed the revision test by hand, outside the sign-off.
-* Release 1.3, the ``signoff run --release`` of all nine configurations, has not been
-  run to its end. A release run from a clean checkout of e8667e2 (the third run's base)
-  was stopped after three verdicts, SIGNOFF PASS for ``lfe_stage`` (29 passed),
+* Release 1.3 ran from a clean checkout of a7adf64 (``make signoff
+  SIGNOFF_FLAGS=--release``, build/ a fresh link, 221 minutes of wall time): SIGNOFF PASS
+  for all nine configurations, the record check passed on each (140 figures), every own
+  check passed and every failing case failed as it must (release notes, Release 1.3).
+  An earlier release run from a clean checkout of e8667e2 (the third run's base) was
+  stopped after three verdicts, SIGNOFF PASS for ``lfe_stage`` (29 passed),
   ``lfe_top`` (30) and ``lfe_stage_b0`` (30), once the clock ECO had closed the
   partition's window on a development build, so that the release carries it.
 * ``make handoff`` ran end to end on the second closing run's build (23 minutes, exit 0),
@@ -471,6 +474,13 @@ What failed or went unchecked
   and on the fourth run's build the same command wrote them with both levels' clock ECO
   (203 s, exit 0; the partition's views written again came out unchanged and nothing was
   laid out again). A0's, B0's and HS's sets were not written on those two builds.
+* ``make handoff`` on the release run's build at a7adf64 wrote all nine sets (21.5
+  minutes, exit 0) but laid A0's top out again and ran the ECO stages of B0's, HS's,
+  C0's and C1's tops and C0's partition clock ECO again, since the flow's GDS merge runs
+  on each call, A0's partition views are written by a rule that always runs, and later
+  stages follow file dates. A comparison of each rebuilt DEF with the one that the
+  release run signed off found every component's master and place and the routed nets
+  equal in all nine. The repeated work stays an open weakness of the make files.
 * CI, with C1's bench, mutants and coverage, the proof of C1's top and the spare check of
   the placed partition added, took 28 minutes from a clean clone while the first closing
   run shared the machine, and 27 minutes at ce3a1cc with the machine otherwise idle, over
@@ -479,4 +489,5 @@ What failed or went unchecked
   sign-offs shared the machine, its benches with mutants taking up to 1,684 s against
   931 s alone, and a clean clone of d51faaf passed in 911 s (15 minutes) with the
   machine otherwise idle, under the aim. While its benches ran, the load average reached
-  32 on 15 cores, so they oversubscribe the machine.
+  32 on 15 cores, so they oversubscribe the machine. A clean clone of a7adf64 passed in
+  23 minutes, run with an empty HOME while the release run's builds shared the machine.

@@ -539,6 +539,11 @@ The release run of 1.2, ``make signoff SIGNOFF_FLAGS=--release`` from a clean ch
 of commit acc6164, is recorded in the release notes (Release 1.2): SIGNOFF PASS for all
 eight configurations, with every recorded figure equal.
 
+The release run of 1.3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of commit a7adf64 (221 minutes of wall time), is recorded in the release notes (Release
+1.3), with excerpts of its reports in ``runs/release_1_3.rst``: SIGNOFF PASS for all
+nine configurations, with every recorded figure equal.
+
 The closing runs of C0's base with spare cells and of revision C1, ``make signoff-c1``
 from clean checkouts of commits cd5d34f, 4025286, bb76674 and ef7fe1c, are recorded in
 ``runs/c1.rst``. The second gives each tie-high spare a net of its own, the third adds
