@@ -318,7 +318,8 @@ Testbench runs are named by their ``+test=`` argument.
      - serious
      - The patch is mapped onto the groups nearest the read-data registers, one or more
        cells from each, and reuses C0's terms: the read enable of the read-data registers
-       and the OR of address bits 7 to 4. It takes eight cells from five groups. The top's
+       and the OR of address bits 7 to 4, each read through a spare buffer beside its
+       driver. It takes 11 cells from seven groups in the fourth closing run. The top's
        rule puts at least three groups within 20 um of every read-data register.
      - C1 record: the logic difference, the spares used and their distances; spare check
        of the top; sign-off transition check of ``lfe_top_c1``
