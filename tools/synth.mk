@@ -16,10 +16,15 @@ synth_json_lfe_top_c0 := designs/lfe_top_c0.json
 synth_top_lfe_top_c0 := lfe_top
 synth_json_lfe_top_c1 := designs/lfe_top_c1.json
 synth_top_lfe_top_c1 := lfe_top
+synth_json_lfe_stage_c2 := designs/lfe_stage_c2.json
+synth_top_lfe_stage_c2 := lfe_stage
+synth_json_lfe_top_c2 := designs/lfe_top_c2.json
+synth_top_lfe_top_c2 := lfe_top
 synth_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 synth_defines = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(1) 2>/dev/null)
 
-.PHONY: synth synth-lfe_stage synth-lfe_top synth-lfe_stage_hs synth-lfe_stage_c0 synth-lfe_top_c0 synth-lfe_top_c1
+.PHONY: synth synth-lfe_stage synth-lfe_top synth-lfe_stage_hs synth-lfe_stage_c0 synth-lfe_top_c0 synth-lfe_top_c1 \
+        synth-lfe_stage_c2 synth-lfe_top_c2
 synth: synth-lfe_stage synth-lfe_top
 synth-lfe_stage: build/lfe_stage/synth/synth.v
 synth-lfe_top: build/lfe_top/synth/synth.v
@@ -27,15 +32,22 @@ synth-lfe_stage_hs: build/lfe_stage_hs/synth/synth.v
 synth-lfe_stage_c0: build/lfe_stage_c0/synth/synth.v
 synth-lfe_top_c0: build/lfe_top_c0/synth/synth.v
 synth-lfe_top_c1: build/lfe_top_c1/synth/synth.v
+synth-lfe_stage_c2: build/lfe_stage_c2/synth/synth.v
+synth-lfe_top_c2: build/lfe_top_c2/synth/synth.v
 
 # C1's RTL is C0's with the patch of eco/, in a copy that eco/c1.mk makes
 build/lfe_top_c1/src/%: $(abspath build/lfe_top_c1/src/.patched)
 	@test -f $@
 
+# C2's RTL, C1's with the patches of eco/c2_*.patch, in a copy that eco/c2.mk makes
+build/c2/src/%: $(abspath build/c2/src/.patched)
+	@test -f $@
+
 # a failed run leaves no netlist, so make stops here and the next call starts again
 .SECONDEXPANSION:
 build/lfe_stage/synth/synth.v build/lfe_top/synth/synth.v build/lfe_stage_hs/synth/synth.v \
-build/lfe_stage_c0/synth/synth.v build/lfe_top_c0/synth/synth.v build/lfe_top_c1/synth/synth.v: build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $$(synth_json_$$*) $$(call synth_files,$$(synth_json_$$*))
+build/lfe_stage_c0/synth/synth.v build/lfe_top_c0/synth/synth.v build/lfe_top_c1/synth/synth.v \
+build/lfe_stage_c2/synth/synth.v build/lfe_top_c2/synth/synth.v: build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $$(synth_json_$$*) $$(call synth_files,$$(synth_json_$$*))
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/$*.sdc \
 	  SYNTH_DEFINES="$(call synth_defines,$(synth_json_$*))" taskset -c $(SYNTH_CPUS) \
