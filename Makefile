@@ -18,6 +18,8 @@ include tools/checks_c0.mk
 include tools/handoff.mk
 include eco/c1.mk
 include tools/flow_c1.mk
+include eco/c2.mk
+include tools/flow_c2.mk
 
 SIGNOFF ?= signoff
 
