@@ -8,9 +8,10 @@ Release 1.3 puts spare cells into C0's base at both levels, closes C0's clock wi
 with a clock ECO after routing at each level, and adds revision C1, the first metal-only
 change on that base: the read-only ``REVISION`` register at 0x0C of the register port
 (Integration notes, sections Spare cells and Revision C1; ``runs/c1.rst``). A0, B0 and
-HS are unchanged. One ``make signoff-c1`` from a clean checkout of commit ef7fe1c
-(114 minutes of wall time) was the closing run of C0 with spares and of C1, whose
-figures are recorded in ``runs/signoff.csv``. The release verdicts come from one ``make
+HS are unchanged, and C0 of release 1.2 is superseded by the base with spares. One
+``make signoff-c1`` from a clean checkout of commit ef7fe1c (114 minutes of wall time)
+was the closing run of C0 with spares and of C1, whose figures are recorded in
+``runs/signoff.csv``. The release verdicts come from one ``make
 signoff`` from a clean checkout of commit a7adf64 with ``SIGNOFF_FLAGS=--release``
 (build/ a fresh link, 221 minutes of wall time). a7adf64 differs from ef7fe1c in run
 records, documents and the log handling of the partition's clock ECO only. That run
@@ -196,7 +197,7 @@ figures): workload power at TT 22.50 mW for the partition and 103.35 mW for the 
 uncertainty +12.6 and +9.1 ps; no transition, capacitance or fanout violation at 90 ps;
 static IR drop 0.21% and 0.73%; SLVT 5.3% and 4.0%; hold buffers 1.65% and 3.12% of cell
 area; 144 cycles a pixel; outline, ports, pins and pin order held to A0's DEF at both
-levels.
+levels. C0 draws 54 to 55% of A0's workload power at each level.
 
 C0's hand-off views were built after the release run by ``make handoff-lfe_stage-c0
 handoff-lfe_top-c0`` on that run's build (none committed). The partition's abstract and
@@ -278,6 +279,10 @@ then ran the own checks of every revision and grade (all passed, and each failed
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed
 
+The sign-off reports of the release run at 18be4b8 give a clock skew at SS of 16.8 ps in
+the HS partition and 25.1 ps at the HS top, and line and branch coverage of 100% and 100%
+in the partition and 98.9% and 98.8% at the top.
+
 Changes in 1.1:
 
 * The HS partition is synthesized against 909 ps, keeps its edge rows free of cells that
@@ -357,6 +362,15 @@ recording run does not.
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed
      - hold buffers 1.91%, frozen layout, SLVT, scan shift, flat timing
+
+The sign-off reports of the run at 75128bd give a clock skew at SS of 10.9 ps in the
+partition in both revisions, and 23.1 ps at the top in A0 and 24.1 ps in B0. B0 has A0's
+line and branch coverage and mutant figures at both levels (Verification, section
+Coverage and mutants), and its own check reads the partition's utilization at 51.9%.
+The dies measure 12,254.9 um2 and 173,093.5 um2 against the goals of 12,255 and
+173,094 um2. A0 places 92,664 cells in all, four partitions of 18,804 and the top's
+17,448, against the planned size of 141,000 (Design specification, section Area and
+cells).
 
 Changes in 1.0
 ~~~~~~~~~~~~~~
