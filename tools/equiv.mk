@@ -82,3 +82,20 @@ lfe_top_c1-eqcheck-bad: build/lfe_top_c1/synth/synth.v
 
 lfe_top_c1-equiv-synth: lfe_top_c1-eqcheck-synth
 lfe_top_c1-equiv-bad: lfe_top_c1-eqcheck-bad
+
+# revision C2: the partition and the top synthesized from the patched copy of the RTL
+eqcheck_stage_c2 = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/equiv.tcl -design $(eqcheck_root)/designs/lfe_stage_c2.json \
+                     -hints $(eqcheck_root)/build/lfe_stage_c2/synth/stages \
+                     -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
+eqcheck_top_c2 = FLOW_HOME=$(FLOW_HOME) tclsh $(eqcheck_root)/tools/equiv.tcl -design $(eqcheck_root)/designs/lfe_top_c2.json \
+                   -hints $(eqcheck_root)/build/lfe_top_c2/synth/stages \
+                   -threads $(EQCHECK_THREADS) -cpus $(EQCHECK_CPUS) -wall $(EQCHECK_WALL)
+
+.PHONY: lfe_stage_c2-equiv-synth lfe_top_c2-equiv-synth
+lfe_stage_c2-equiv-synth: build/lfe_stage_c2/synth/synth.v
+	$(eqcheck_stage_c2) -netlist $(eqcheck_root)/build/lfe_stage_c2/synth/synth.v \
+	  -folder $(eqcheck_root)/build/lfe_stage_c2/eqcheck/synth
+
+lfe_top_c2-equiv-synth: build/lfe_top_c2/synth/synth.v
+	$(eqcheck_top_c2) -netlist $(eqcheck_root)/build/lfe_top_c2/synth/synth.v \
+	  -folder $(eqcheck_root)/build/lfe_top_c2/eqcheck/synth

@@ -5,7 +5,7 @@
 # from spare cells of the routed base with the router's incremental modes only.
 
 c2_kit_libs = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-c2_stage_liberty = '$(c2_kit_libs)/asap7sc7p5t_*_RVT_SS_*' '$(c2_kit_libs)/asap7sc7p5t_*_LVT_SS_*' \
+c2_stage_liberty = '$(c2_kit_libs)/asap7sc7p5t_*_RVT_SS_*' '$(c2_kit_libs)/asap7sc7p5t_*_LVT_SS_*' '$(c2_kit_libs)/asap7sc7p5t_*_SLVT_SS_*' \
                    $(c2_kit_libs)/fakeram7_128x64.lib $(c2_kit_libs)/fakeram_256x128.lib
 
 # partition
@@ -87,3 +87,164 @@ $(c2_stage_views)/lfe_stage_slow.lib: $(c2_stage_results)/6_final.gds $(ROOT)/fl
 c2-stage-patch: $(c2_stage_eco)/patch.tcl
 lfe_stage_c2-eco: $(c2_stage_results)/6_final.gds
 lfe_stage_c2-views: $(c2_stage_views)/lfe_stage_slow.lib
+
+# top
+c2_top         = $(ROOT)/build/lfe_top_c2
+c2_top_eco     = $(c2_top)/eco
+c2_top_start   = $(c2_top_eco)/start
+c2_top_pnr     = $(c2_top_eco)/pnr
+c2_top_results = $(c2_top_pnr)/results/asap7/lfe_top_c2/base
+c2_top_logs    = $(c2_top_pnr)/logs/asap7/lfe_top_c2/base
+c2_top_reports = $(c2_top_pnr)/reports/asap7/lfe_top_c2/base
+c2_top_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(ROOT)/flow/lfe_top_c2/config.mk WORK_HOME=$(c2_top_pnr) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_CORES) \
+                 STAGE_LEF=$(c2_stage_views)/lfe_stage.lef STAGE_LIB=$(c2_stage_views)/lfe_stage_slow.lib \
+                 STAGE_FAST_LIB=$(c2_stage_views)/lfe_stage_fast.lib STAGE_GDS=$(c2_stage_results)/6_final.gds
+
+# C1's routed top, copied so that a rebuild of C1 changes neither the ECO nor the start that
+# its frozen check compares with
+$(c2_top_start)/6_final.odb: $(c1_eco_results)/6_final.odb
+	mkdir -p $(@D)
+	cp $(addprefix $(c1_eco_results)/6_final.,def spef v sdc) $(@D)/
+	cp $< $@
+
+# registers whose next state C2's synthesis changes against C0's: the read-data bits that
+# REVISION sets
+$(c2_top_eco)/difference.json: $(ROOT)/build/lfe_top_c0/synth/synth.v $(ROOT)/build/lfe_top_c2/synth/synth.v \
+                               $(ROOT)/scripts/netlist_difference.py $(ROOT)/rtl/stage/lfe_stage.sv
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/netlist_difference.py --old $(ROOT)/build/lfe_top_c0/synth/synth.v \
+	  --new $(ROOT)/build/lfe_top_c2/synth/synth.v --liberty $(c1_liberty) --block $(ROOT)/rtl/stage/lfe_stage.sv \
+	  --bias $(C1_DECODE) --decode $(C1_DECODE) --rounds 8 --json $@.new > $(c2_top_eco)/difference.log 2>&1 \
+	  || { tail -20 $(c2_top_eco)/difference.log; exit 1; }
+	mv $@.new $@
+	grep -E '^(points|compared|differs|no point)' $(c2_top_eco)/difference.log
+
+$(c2_top_eco)/registers.tcl: $(c2_top_eco)/difference.json
+	python3 $(ROOT)/scripts/revision_registers.py $< --tcl $@.new
+	mv $@.new $@
+
+$(c2_top_results)/6_final.odb: $(c2_top_start)/6_final.odb $(c2_top_eco)/registers.tcl $(c1_eco)/patch.tcl \
+                               $(ROOT)/flow/eco/spare_rewire.tcl $(ROOT)/constraints/lfe_top_c2.sdc \
+                               $(ROOT)/flow/lfe_top_c2/config.mk $(c2_stage_views)/lfe_stage_slow.lib
+	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
+	mkdir -p $(@D) $(c2_top_logs) $(c2_top_reports)
+	ECO_START=$< ECO_OLD_PLAN=$(c1_eco)/patch.tcl ECO_REGISTERS=$(c2_top_eco)/registers.tcl ECO_PREFIX=c2 \
+	  ECO_SDC=$(ROOT)/constraints/lfe_top_c2.sdc \
+	  $(c2_top_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/spare_rewire.tcl" \
+	  > $(c2_top_logs)/6_eco.log 2>&1 || (tail -30 $(c2_top_logs)/6_eco.log; rm -f $@; false)
+	cp $(c2_top_start)/6_final.sdc $(@D)/6_final.sdc
+	@grep '^eco c2' $(c2_top_logs)/6_eco.log
+
+$(c2_top_results)/6_final.gds: $(c2_top_results)/6_final.odb $(c2_stage_results)/6_final.gds
+	$(c2_top_flow) do-gds > $(c2_top_logs)/6_gds.log 2>&1 || (tail -20 $(c2_top_logs)/6_gds.log; false)
+	test -s $@
+
+.PHONY: lfe_top_c2-eco c2-build c2-top-registers
+c2-top-registers: $(c2_top_eco)/registers.tcl
+lfe_top_c2-eco: $(c2_top_results)/6_final.gds
+
+# everything that C2's sign-off reads beyond C0's and C1's
+c2-build: c2-sources synth-lfe_stage_c2 synth-lfe_top_c2 lfe_stage_c2-eco lfe_stage_c2-views lfe_top_c2-eco
+
+# Own checks of C2 on its layouts and sign-off folders: what each ECO did, the targets that
+# C2 keeps from C0 (hold buffers, SLVT share, clock windows at both levels, scan shift,
+# four-state reset, the partition's logic power against A0's), and flat timing of C2's top
+# with C2's partitions. tools/checks.mk and tools/checks_c0.mk must be included first.
+c2_check_out = $(c2_stage)/checks
+c2_results_lfe_stage = $(c2_stage_results)
+c2_results_lfe_top = $(c2_top_results)
+c2_lefs = $(check_kit)/lef/asap7_tech_1x_201209.lef $(eco_kit_lefs) $(c2_stage_views)/lfe_stage.lef
+c2_netlists_lfe_stage = $(c2_results_lfe_stage)/6_final.v
+c2_netlists_lfe_top = $(c2_results_lfe_top)/6_final.v $(c2_results_lfe_stage)/6_final.v
+check_clock_libs_lfe_stage_c2 = $(call check_libs,$(1))
+check_clock_libs_lfe_top_c2 = $(call check_libs,$(1)) \
+  $(c2_stage_views)/$(if $(filter SS,$(1)),lfe_stage_slow.lib,lfe_stage_fast.lib)
+
+# $(1) level, $(2) corner
+c2_check_clock = LAYOUT=$(c2_results_$(1))/6_final.odb SPEF=$(c2_results_$(1))/6_final.spef CORNER=$(2) \
+  LIBS="$(call check_clock_libs_$(1)_c2,$(2))" SDC=$(check_root)/constraints/$(1)_c2.sdc PLATFORM_DIR=$(check_kit) \
+  SRAM_CLOCK_PINS=1 STAGE_PIN_WINDOW="$(c0_stage_pin_window)" $(check_run) laypnr -no_init -threads $(CHECK_THREADS) -exit \
+  $(check_root)/scripts/clock_tree.tcl
+c2_rtl_files = $(addprefix $(check_root)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(check_root)/designs/lfe_top_c2.json 2>/dev/null))
+c2_power = python3 $(ROOT)/scripts/power_report.py --run $(ROOT)/build/signoff/$(1)_c2 --top $(1) --name "$(1) C2" \
+  $(c0_power_against_$(1))
+
+.PHONY: c2-checks c2-eco-report c2-xprop c2-power
+c2-eco-report:
+	@status=0; \
+	grep -E '^eco c2 (spare|sink|buffer|placement|result|net|move)|^eco c2: ' $(c2_stage_logs)/6_eco.log || status=1; \
+	grep -q '^eco c2 result: .* 0 pins over the slew limit' $(c2_stage_logs)/6_eco.log \
+	  || { echo "FAIL C2 partition ECO: a pin is over the slew limit"; status=1; }; \
+	grep -E '^eco c2 (move|result|net)|^eco c2: ' $(c2_top_logs)/6_eco.log || status=1; \
+	grep -q '^eco c2 result: .* 0 pins over the slew limit' $(c2_top_logs)/6_eco.log \
+	  || { echo "FAIL C2 top ECO: a pin is over the slew limit"; status=1; }; \
+	exit $$status
+
+c2-checks: check_out = $(c2_check_out)
+c2-checks:
+	@mkdir -p $(c2_check_out)
+	@status=0; \
+	$(MAKE) --no-print-directory c2-eco-report || status=1; \
+	$(foreach level,lfe_stage lfe_top, \
+	  python3 $(ROOT)/flow/scripts/hold_buffers.py --name "$(level) C2" --def $(c2_results_$(level))/6_final.def \
+	    $(c2_lefs) || status=1; \
+	  python3 $(ROOT)/scripts/slvt_share.py --top $(level) --macros $(check_slvt_macros_$(level)) \
+	    $(c2_results_$(level))/6_final.v || status=1; \
+	  $(foreach corner,SS FF,(cd $(c2_check_out) && $(call c2_check_clock,$(level),$(corner)) \
+	    > clock_$(level)_$(corner).log 2>&1) || status=1; \
+	    $(call check_verdict,$(c2_check_out)/clock_$(level)_$(corner).log,clock tree $(level) C2 at $(corner)) || status=1;)) \
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/checks.mk check-scan-lfe_stage check-scan-lfe_top \
+	  check_out=$(c2_check_out) check_scan_netlists_lfe_stage="$(c2_netlists_lfe_stage)" \
+	  check_scan_netlists_lfe_top="$(c2_netlists_lfe_top)" || status=1; \
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/checks.mk check-flat check_out=$(c2_check_out) \
+	  CHECK_FLAT_TOP=$(ROOT)/build/signoff/lfe_top_c2 CHECK_FLAT_STAGE=$(ROOT)/build/signoff/lfe_stage_c2 \
+	  CHECK_FLAT_SDC=$(ROOT)/constraints/lfe_top_c2.sdc || status=1; \
+	$(MAKE) --no-print-directory c2-xprop || status=1; \
+	$(MAKE) --no-print-directory c2-power || status=1; \
+	exit $$status
+
+c2-xprop:
+	@mkdir -p $(c2_check_out)/xprop
+	@cd $(c2_check_out)/xprop && $(check_run) poppy sim --threads $(CHECK_THREADS) --top xprop_tb -D LFE_C0 \
+	  $(c2_rtl_files) $(check_rtl_models) $(check_root)/tb/xprop_tb.sv > sim.log 2>&1; \
+	  status=$$?; grep -E '^(STATUS|PASS|FAIL)' sim.log | head -12; \
+	  grep -q '^PASS' sim.log || status=1; \
+	  grep -q -E '^(PASS|FAIL)' sim.log || echo "FAIL four-state reset check C2: no verdict, see $(c2_check_out)/xprop/sim.log"; \
+	  exit $$status
+
+c2-power:
+	@mkdir -p $(c2_check_out)
+	@status=0; \
+	$(call c2_power,lfe_top) > $(c2_check_out)/power_lfe_top.txt || { status=1; tail -1 $(c2_check_out)/power_lfe_top.txt; }; \
+	$(call c2_power,lfe_stage) > $(c2_check_out)/power_lfe_stage.txt || status=1; \
+	grep -E '^(PASS|FAIL)' $(c2_check_out)/power_lfe_stage.txt || { echo "FAIL logic power of lfe_stage C2: no verdict"; status=1; }; \
+	exit $$status
+
+# each must fail: a logic patch between two equal netlists, and a revision whose registers
+# are the base's
+.PHONY: c2-checks-bad c2-patch-bad
+c2-patch-bad: check_out = $(c2_check_out)
+c2-patch-bad: $(ROOT)/build/lfe_stage_c0/synth/synth.v $(c2_stage_start)/6_final.odb
+	@mkdir -p $(c2_check_out)
+	$(call check_expect_fail,logic_patch_no_difference,python3 $(ROOT)/scripts/logic_patch.py \
+	  --old $(ROOT)/build/lfe_stage_c0/synth/synth.v --new $(ROOT)/build/lfe_stage_c0/synth/synth.v \
+	  --base $(c2_stage_start)/6_final.v --liberty $(c2_stage_liberty) --rounds 2 --prefix none \
+	  --verilog $(c2_check_out)/patch_none.v --json $(c2_check_out)/patch_none.json,no point differs)
+	python3 $(ROOT)/scripts/netlist_difference.py --old $(ROOT)/build/lfe_top_c0/synth/synth.v \
+	  --new $(ROOT)/build/lfe_top_c0/synth/synth.v --liberty $(c1_liberty) --block $(ROOT)/rtl/stage/lfe_stage.sv \
+	  --bias $(C1_DECODE) --rounds 2 --json $(c2_check_out)/revision_none.json > $(c2_check_out)/revision_none.log 2>&1
+	$(call check_expect_fail,revision_registers_none,python3 $(ROOT)/scripts/revision_registers.py \
+	  $(c2_check_out)/revision_none.json --tcl $(c2_check_out)/revision_none.tcl,no point differs)
+
+c2-checks-bad: c2-patch-bad c2-bench-bad
+
+# picture of C2's partition at four pixels a micron, the spare groups that the ECO used in
+# magenta and their used cells in white
+.PHONY: lfe_stage_c2-picture
+lfe_stage_c2-picture:
+	cd $(c2_stage) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  IMAGE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeram_256x128.lef)" \
+	  IMAGE_DEF=$(c2_stage_results)/6_final.def IMAGE_SCALE=4 IMAGE=$(c2_stage)/routed.png \
+	  $(OPENROAD_RUN) $(ROOT)/flow/scripts/image_spares.tcl
