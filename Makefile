@@ -23,7 +23,7 @@ include tools/flow_c2.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: help model bench early ci ci-function ci-layout ci-early ci-hs ci-c0 ci-c1 signoff signoff-c1
+.PHONY: help model bench early ci ci-function ci-layout ci-early ci-hs ci-c0 ci-c1 ci-c2 signoff signoff-c1 signoff-c2
 
 help:
 	@echo "make model      protocol models (not run in CI)"
@@ -32,6 +32,7 @@ help:
 	@echo "make ci         the checks that CI runs"
 	@echo "make signoff    A0, B0, HS and C0 of both levels and C1's top rebuilt to GDS, signed off, and the own checks"
 	@echo "make signoff-c1 C0 of both levels and C1's top rebuilt from their sources and signed off, and their own checks"
+	@echo "make signoff-c2 C2 of both levels rebuilt from the sources with what it rests on, signed off, and its own checks"
 	@echo "make handoff    the views for chip integration, both levels, revisions and grades"
 
 model:
@@ -81,6 +82,11 @@ ci-c0: build-folder synth-lfe_stage_c0 lfe_stage_c0-equiv-synth lfe_stage_c0-pla
 # logic difference to C0's top that its layout ECO wires from spare cells
 ci-c1: build-folder c1-sources synth-lfe_top_c1 lfe_top_c1-equiv-synth lfe_top_c1-equiv-bad synth-lfe_top_c0 \
        c1-difference
+
+# revision C2: its patched sources, the proofs of both levels' netlists against them, and
+# the read-data registers that the top's rewiring ECO moves
+ci-c2: build-folder c2-sources synth-lfe_stage_c2 synth-lfe_top_c2 lfe_stage_c2-equiv-synth lfe_top_c2-equiv-synth \
+       synth-lfe_top_c0 c2-top-registers
 
 # The benches of ci-function run beside the layout and proof targets, which are pinned to
 # cores of their own, so that CI takes about as long as its longest bench with mutants.
@@ -146,6 +152,23 @@ signoff-c1: tools-check synth lfe_stage-views lfe_top-final
 	$(MAKE) --no-print-directory c0-checks C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
 	$(MAKE) --no-print-directory c1-checks || status=1; \
 	$(MAKE) --no-print-directory c0-checks-bad c1-checks-bad C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
+	exit $$status
+
+# Revision C2 alone, from its sources: A0's layouts, C0 of both levels, C1's top, then C2's
+# ECO on C0's routed partition and on C1's routed top, A0's partition power for the logic
+# power, the sign-off of C2's two configurations and C2's own checks with their failing cases
+signoff-c2: tools-check synth lfe_stage-views lfe_top-final
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) ECO_CPUS=$(C0_BUILD_CPUS) c0-build c1-build c2-build \
+	  > build/c0_build.log 2>&1 & c0=$$!; \
+	$(SIGNOFF) run signoff/lfe_stage.toml --only power --out build/signoff/a0_power_lfe_stage || status=1; \
+	wait $$c0 || { status=1; tail -30 build/c0_build.log; }; \
+	for config in lfe_stage_c2 lfe_top_c2; do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory c2-checks C0_POWER_BASE=$(CURDIR)/build/signoff/a0_power_lfe_stage || status=1; \
+	$(MAKE) --no-print-directory c2-checks-bad || status=1; \
 	exit $$status
 
 .PHONY: build-folder

@@ -5,8 +5,9 @@ The plan of Dalibarda-LFE was reviewed before design work by working concrete ca
 through it and recomputing its budgets. Each row below gives a failing case, its
 severity, the fix now in the specification, and the test or run that exercises it.
 Rows R1 to R15 and S1 to S5 come from two reviews of the plan, rows C1 to C5 from the
-review of revision C0, and rows M1 to M5 from the review of the spare cells and the
-metal-only revision C1. Rows R16 to R21 were found in the plan's derivations.
+review of revision C0, rows M1 to M5 from the review of the spare cells and the
+metal-only revision C1, and rows Q1 to Q4 from the review of the metal-only functional
+revision C2. Rows R16 to R21 were found in the plan's derivations.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -351,6 +352,48 @@ Testbench runs are named by their ``+test=`` argument.
      - minor
      - All spares are RVT. C1's path has 10 ns on ``clk_reg``.
      - spare check of the kinds; C1's sign-off timing
+   * - Q1
+     - A 1x1 layer of 16 to 16 channels releases at channel 9, so the next set loads in
+       the cycle of channel 15's issue. If the last issue's return to idle wins over the
+       load, the set is never issued and the stage hangs after two pixels. This happens
+       on every pixel for C_out of 7, 8, 15 and 16.
+     - serious
+     - The load takes priority in the requantizer's valid state and channel counter,
+       and so in the clock-gate enables derived from them. C0's RTL already orders the
+       load ahead of the issue, so the logic difference holds only the release compare
+       and the pending flag's next state. The bench asserts in every RTL run that no
+       set is written before the edge at which the last channel of the previous set is
+       read, and lets a load in that cycle pass.
+     - C2's rate test at C_out 1, 4, 7, 8, 9, 12, 14, 15 and 16, free and with the down
+       link stalled in the tail, on the patched RTL and on the final netlist; the
+       release assertion; sign-off equivalence and timing of ``lfe_stage_c2``
+   * - Q2
+     - The top's bench expects 0x00004301 at 0x0C, so a C2 bench that changed only the
+       rate formula could never pass on C2's RTL.
+     - minor
+     - C2's bench patch changes the rate formula and the expected ``REVISION`` value,
+       adds the ``FIGURE cycles_per_pixel_1x1`` line and the new checks, and nothing
+       else.
+     - ``make c2-bench-bad``: C2's benches on C1's RTL fail at the ``REVISION`` read and
+       at the rate test
+   * - Q3
+     - With C_out = 12 and fast lanes the release comes at channel 8, the next set loads
+       six cycles later and channel 0 of it issues a cycle after that, so a pixel takes
+       15 cycles, not the 14 of "last word start plus lane latency".
+     - minor
+     - The specification states max(k^2 x Cin x ceil(C_out / LANES), r + 7) with
+       r = max(C_out - 7, w): 7 cycles for C_out 1 to 7, 8 for 8, 15 for 9 to 15 and 16
+       for 16.
+     - C2's rate test against that formula
+   * - Q4
+     - If C2 kept the spares out of equivalence by name, the spares that now form the
+       release would be cut out and the proof would fail, or pass without proving them.
+     - minor
+     - No configuration names a spare. The unused spares drive no load, so they lie in
+       no compared cone, and every spare that C2 wires is part of the next state of
+       ``result_pending`` or of a read-data register, which the sign-off proof compares
+       with the synthesized patched RTL.
+     - sign-off equivalence of ``lfe_stage_c2`` and ``lfe_top_c2``
 
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.

@@ -730,6 +730,38 @@ partitions are C0's partitions with C0's views. The hand-off views of C1's top a
 by ``make handoff`` into ``build/handoff/lfe_top_c1``. Software can tell C1 from earlier
 revisions by this register alone, since every earlier revision reads 0 there.
 
+Revision C2
+-----------
+
+C2 is C1's block with two metal-only changes: the partition's requantizer releases its
+result set early, and ``REVISION`` reads 0x00004302. Its outline, pins, clock trees, cells
+and places are those of C0's base. A layer whose requantizer is slower than its lanes
+takes r + 7 cycles a pixel instead of C_out + 6, with r = max(C_out - 7, w) (Design
+specification, section Cycles per pixel of a stage): a 1x1 layer of 16 to 16 channels
+takes 16 cycles instead of 22, and a chain of such layers runs at 16. Layers bound by
+their lanes, such as the 3x3 workload at 144 cycles, are unchanged, and so are the
+interfaces and the register map apart from ``REVISION``.
+
+.. list-table:: What each revision gives
+   :header-rows: 1
+
+   * - revision
+     - ``REVISION``
+     - cycles a pixel, requantizer-bound layer
+   * - A0, B0, HS, C0
+     - 0x00000000
+     - C_out + 6
+   * - C1
+     - 0x00004301
+     - C_out + 6
+   * - C2
+     - 0x00004302
+     - r + 7
+
+The partition of C2 has its own views, whose LEF has C0's pins and outline and whose
+obstructions include the ECO's wires. ``make handoff`` builds C2's views of both levels
+into ``build/handoff/lfe_stage_c2`` and ``build/handoff/lfe_top_c2``.
+
 Estimates
 ---------
 

@@ -180,6 +180,13 @@ of each row.
 ``feat_tready`` may be held low for any length of time. The chain then stalls through
 its credits and no word is lost.
 
+With the streams free, the chain delivers a pixel every c cycles of ``clk_core``, where c
+is the largest stage time c_i of Design specification, section Cycles per pixel of a
+stage. A stage whose requantizer is slower than its lanes takes C_out + 6 cycles in
+revisions A0 to C1 and r + 7 in C2, with r = max(C_out - 7, w) and w = 8 for C_out above 8,
+else 0. Four 1x1 layers of 16 to 16 channels run at 22 cycles a pixel before C2 and at 16
+in C2. The 3x3 workload runs at 144 in every revision.
+
 Weight stream
 ~~~~~~~~~~~~~
 
@@ -267,6 +274,8 @@ and registers.
      - 0x00000000 (unused address)
    * - C1
      - 0x00004301 ('C', spin 1)
+   * - C2
+     - 0x00004302 ('C', spin 2)
 
 ``REVISION`` is a constant, so it needs no reset. A read of it completes as for any
 register, also when it is the first request after ``rst_reg_n`` is released and when it

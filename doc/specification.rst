@@ -144,6 +144,38 @@ three lane stages, the completion flag and the load (design review R20). With LA
 cycles) and the link (2 cycles) are hidden behind the lanes. A 1x1 layer of 1 to 16
 channels is requantizer-bound at 22 cycles.
 
+Revision C2 releases the result set earlier, at channel r = max(C_out - 7, w), where w
+is the set's last word start (8 for C_out above 8, else 0). The next set then arrives
+six cycles after the release, no sooner than the cycle of the last channel's issue, and
+the requantizer term becomes r + 7:
+
+.. math::
+
+   c_i = \max\left(k_i^2 \cdot C_{in,i} \cdot \lceil C_{out,i} / \mathrm{LANES} \rceil,\;
+   r_i + 7,\; \lceil C_{out,i} / 8 \rceil\right)
+
+.. list-table:: Requantizer term per pixel
+   :header-rows: 1
+
+   * - C_out
+     - 1 to 7
+     - 8
+     - 9 to 15
+     - 16
+   * - A0 to C1 (C_out + 6)
+     - 7 to 13
+     - 14
+     - 15 to 21
+     - 22
+   * - C2 (r + 7)
+     - 7
+     - 8
+     - 15
+     - 16
+
+A 1x1 layer of 16 to 16 channels takes 16 cycles a pixel in C2, the time of its lanes,
+and the 3x3 layer of 16 to 16 channels stays at 144.
+
 Row period
 ~~~~~~~~~~
 
@@ -1429,3 +1461,33 @@ moved or resized, and the partition and its views are C0's. The read path is tim
 a buffer.
 
 C1 keeps C0's clock trees, so it has the clock windows of the base.
+
+Revision C2
+-----------
+
+C2 is the second metal-only change of C0's base, at both levels. The partition's
+requantizer releases its result set at channel r = max(C_out - 7, w), where w is 8 for
+C_out above 8 and 0 otherwise (section Cycles per pixel of a stage). With ``COUT`` held as
+C_out - 1 in ``cout_last``, r is ``{cout_last[3], 2'b00, &cout_last[2:0]}``. The release
+clears the window sequencer's pending flag, so the last term of the next pixel leaves
+``window_seq`` in the next cycle and the next result set is written six cycles after the
+release. That write comes at the earliest with the clock edge at which the set's last
+channel is read, because after channel r at most six channels are issued and the issues
+after a word start never stall. A load in the cycle of the last issue takes priority in the
+requantizer's channel counter and valid state, which C0's RTL already gives, so the new
+set is issued from channel 0 in the next cycle. The top's ``REVISION`` reads 0x00004302.
+
+The change is the RTL patch ``eco/c2_rtl.patch`` with the bench patch
+``eco/c2_tb.patch``, applied by make after C1's patches to a copy of the sources. The
+partition's layout is C0's routed partition. Its logic patch is taken from C0's and C2's
+synthesized netlists (``scripts/logic_patch.py``): the one register whose next state
+differs is ``result_pending`` of ``window_seq``, and the input of its next-state cell that
+carries the release is moved onto the patch. The patch reads nets of the routed base near
+that cell, chosen so that a small table over them gives each new function, is mapped onto
+the spare kinds by synthesis and is placed on spare groups by annealing, with the wire that
+each base net may take on set by its transition on the base's extraction
+(``flow/eco/spare_logic.tcl``). The path from the requantizer's channel counter and the
+configuration registers to ``result_pending`` is timed on ``clk_core`` at 1.0 GHz. The
+top's layout is C1's routed top, on which the spare AO22 that set bit 0 of the read data
+now sets bit 1 (``flow/eco/spare_rewire.tcl``). No cell is added, removed, moved or resized
+at either level, and both levels keep C0's clock trees and windows.

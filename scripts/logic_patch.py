@@ -150,7 +150,7 @@ def resubstitute(old, new, cells, target, readable, places, anchor, limit, width
         if place is None:
             continue
         distance = abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
-        weight = 4.0 if entry["rank"][0] else (1.5 if entry["rank"][1] > -2 else 1.0)
+        weight = 4.0 if entry["rank"][0] else (3.0 if entry["rank"][1] > -1 else (1.5 if entry["rank"][1] > -2 else 1.0))
         candidates.append((net, value, distance * weight, entry))
     print("resubstitution of %s: %d registers and ports, %d candidate nets" % (target, len(support), len(candidates)))
 
@@ -214,10 +214,8 @@ def main():
         difference.read_module_ports(path, cells)
     old = difference.Netlist(arguments.old, cells)
     new = difference.Netlist(arguments.new, cells)
-    with open(arguments.base) as stream:
-        base_cells = {name.lstrip("\\"): cell for cell, name in
-                      re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", stream.read(), re.M)}
-    if not base_cells:
+    base = difference.Netlist(arguments.base, cells)
+    if not base.instances:
         raise SystemExit("no cell in the base netlist %s" % arguments.base)
 
     old_points = difference.compare_points(old)
@@ -226,14 +224,19 @@ def main():
         raise SystemExit("the netlists' compare points differ: %s" %
                          sorted(set(old_points) ^ set(new_points))[:4])
 
+    # The base is simulated beside both syntheses: the patch reads nets of the routed base,
+    # whose repairs may have moved a function from one cell to another.
     old_rounds = []
     new_rounds = []
+    base_rounds = []
     for _ in range(arguments.rounds):
         assignment = {}
         old_rounds.append(difference.Simulator(old, assignment))
         new_rounds.append(difference.Simulator(new, assignment))
+        base_rounds.append(difference.Simulator(base, assignment))
     old_words = signatures(old, old_rounds)
     new_words = signatures(new, new_rounds)
+    base_words = signatures(base, base_rounds)
 
     differing = [point for point in sorted(old_points)
                  if old_words[old_points[point]] != new_words[new_points[point]]]
@@ -244,27 +247,28 @@ def main():
     for point in differing:
         print("differs: %s" % " ".join(map(str, point[1:])))
 
-    # old nets that the patch can read: driven by an input port or by a cell that the
-    # routed base still has. The strongest driver of the base is taken, a logic cell ahead
-    # of a register, since the patch adds wire to the net that it reads.
+    # nets of the base that the patch can read: driven by an input port or a cell. The
+    # strongest driver is taken, a logic cell ahead of a register, since the patch adds
+    # wire to the net that it reads.
     def readable(net):
-        source = old.driver.get(net)
+        source = base.driver.get(net)
         if source is None or net.startswith("const"):
             return None
         if source[0] == "input":
             return {"kind": "port", "net": net, "name": net, "rank": (0, 0)}
-        if source[0] != "cell" or source[1] not in base_cells:
+        if source[0] != "cell":
             return None
-        cell = old.instances[source[1]][0]
-        if cells[cell]["pins"][source[2]][1] is None and not cells[cell]["sequential"]:
+        cell = base.instances[source[1]][0]
+        if cell not in cells or (cells[cell]["pins"][source[2]][1] is None and not cells[cell]["sequential"]):
             return None
-        strength = re.search(r"x(\d+)", base_cells[source[1]])
-        rank = (1 if cells[cell]["sequential"] else 0, -int(strength.group(1)) if strength else 0)
-        return {"kind": "driver", "net": net, "instance": source[1], "pin": source[2], "cell": base_cells[source[1]],
-                "rank": rank}
+        fraction = re.search(r"xp(\d+)_", cell)
+        strength = re.search(r"x(\d+)_", cell)
+        drive = float("0." + fraction.group(1)) if fraction else (float(strength.group(1)) if strength else 1.0)
+        rank = (1 if cells[cell]["sequential"] else 0, -drive)
+        return {"kind": "driver", "net": net, "instance": source[1], "pin": source[2], "cell": cell, "rank": rank}
 
     by_signature = {}
-    for net, signature in old_words.items():
+    for net, signature in base_words.items():
         entry = readable(net)
         if entry is None:
             continue
@@ -292,18 +296,20 @@ def main():
         new_source = new.driver.get(new_points[point])
         old_source = old.driver.get(old_points[point])
         rewired = False
-        if new_source and old_source and new_source[0] == old_source[0] == "cell" and old_source[1] in base_cells:
+        if new_source and old_source and new_source[0] == old_source[0] == "cell" and old_source[1] in base.instances:
             new_cell, new_connections = new.instances[new_source[1]]
             old_cell, old_connections = old.instances[old_source[1]]
-            if new_cell == old_cell and set(new_connections) == set(old_connections):
-                inputs = [name for name, (direction, _) in cells[new_cell]["pins"].items() if direction == "input"]
+            base_cell, base_connections = base.instances[old_source[1]]
+            inputs = [name for name, (direction, _) in cells[new_cell]["pins"].items() if direction == "input"]
+            if new_cell == old_cell and cells.get(base_cell, {}).get("pins", {}).keys() == cells[new_cell]["pins"].keys() \
+                    and all(name in base_connections and name in new_connections for name in inputs):
                 changed = [name for name in inputs
-                           if new_words[new_connections[name][0]] != old_words[old_connections[name][0]]]
+                           if new_words[new_connections[name][0]] != base_words[base_connections[name][0]]]
                 if changed and len(changed) < len(inputs):
                     for name in changed:
                         targets.append(new_connections[name][0])
                         sinks.append({"kind": "pin", "instance": old_source[1], "pin": name,
-                                      "net_old": old_connections[name][0], "net_new": new_connections[name][0],
+                                      "net_old": base_connections[name][0], "net_new": new_connections[name][0],
                                       "point": list(point)})
                     rewired = True
         if not rewired:
@@ -339,7 +345,7 @@ def main():
             sources[net] = dict(entry, inverted=inverted)
             return
         if anchor is not None:
-            found = resubstitute(old, new, cells, net, readable, places, anchor, arguments.support, arguments.width)
+            found = resubstitute(base, new, cells, net, readable, places, anchor, arguments.support, arguments.width)
             if found is not None:
                 tables[net] = found
                 for entry in found["inputs"]:
@@ -421,7 +427,7 @@ def main():
     for round_index in range(arguments.rounds):
         values = {}
         for net in sources:
-            word = old_rounds[round_index].value(sources[net]["net"])
+            word = base_rounds[round_index].value(sources[net]["net"])
             values[net] = ~word & difference.MASK if sources[net]["inverted"] else word
         for target in tables:
             inputs = [entry["net"] for entry in tables[target]["inputs"]]

@@ -165,7 +165,11 @@ proc strength_of {source} {
     if {[lindex $source 0] ne "driver"} {
         return 1
     }
-    if {[regexp {x(\d+)} [[[base_cell [lindex $source 1]] getMaster] getName] -> strength]} {
+    set master [[[base_cell [lindex $source 1]] getMaster] getName]
+    if {[regexp {xp(\d+)_} $master -> fraction]} {
+        return [expr {double("0.$fraction")}]
+    }
+    if {[regexp {x(\d+)} $master -> strength]} {
         return $strength
     }
     return 1
