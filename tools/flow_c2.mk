@@ -150,8 +150,9 @@ c2-build: c2-sources synth-lfe_stage_c2 synth-lfe_top_c2 lfe_stage_c2-eco lfe_st
 
 # Own checks of C2 on its layouts and sign-off folders: what each ECO did, the targets that
 # C2 keeps from C0 (hold buffers, SLVT share, clock windows at both levels, scan shift,
-# four-state reset, the partition's logic power against A0's), and flat timing of C2's top
-# with C2's partitions. tools/checks.mk and tools/checks_c0.mk must be included first.
+# four-state reset, the partition's logic power against A0's), flat timing of C2's top
+# with C2's partitions, the partition runs with the release checker bound, and the top's
+# mixed run with seed 10 on C1 and C2. tools/checks.mk and tools/checks_c0.mk must be included first.
 c2_check_out = $(c2_stage)/checks
 c2_results_lfe_stage = $(c2_stage_results)
 c2_results_lfe_top = $(c2_top_results)
@@ -203,6 +204,8 @@ c2-checks:
 	  CHECK_FLAT_SDC=$(ROOT)/constraints/lfe_top_c2.sdc || status=1; \
 	$(MAKE) --no-print-directory c2-xprop || status=1; \
 	$(MAKE) --no-print-directory c2-power || status=1; \
+	$(MAKE) --no-print-directory c2-release-check || status=1; \
+	$(MAKE) --no-print-directory c2-mixed-own || status=1; \
 	exit $$status
 
 c2-xprop:
@@ -238,7 +241,7 @@ c2-patch-bad: $(ROOT)/build/lfe_stage_c0/synth/synth.v $(c2_stage_start)/6_final
 	$(call check_expect_fail,revision_registers_none,python3 $(ROOT)/scripts/revision_registers.py \
 	  $(c2_check_out)/revision_none.json --tcl $(c2_check_out)/revision_none.tcl,no point differs)
 
-c2-checks-bad: c2-patch-bad c2-bench-bad
+c2-checks-bad: c2-patch-bad c2-bench-bad c2-release-bad
 
 # picture of C2's partition at four pixels a micron, the spare groups that the ECO used in
 # magenta and their used cells in white
