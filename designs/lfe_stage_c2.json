@@ -54,7 +54,8 @@
       "+test=reset +seed=6",
       "+test=reset +seed=7",
       "+test=protocol +seed=8",
-      "+test=rate +seed=9"
+      "+test=rate +seed=9",
+      "+test=release +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

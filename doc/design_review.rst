@@ -365,8 +365,10 @@ Testbench runs are named by their ``+test=`` argument.
        set is written before the edge at which the last channel of the previous set is
        read, and lets a load in that cycle pass.
      - C2's rate test at C_out 1, 4, 7, 8, 9, 12, 14, 15 and 16, free and with the down
-       link stalled in the tail, on the patched RTL and on the final netlist; the
-       release assertion; sign-off equivalence and timing of ``lfe_stage_c2``
+       link stalled in the tail, on the patched RTL and in the sign-off gate runs;
+       ``+test=release``; the assertion ``result_read_before_load`` in every RTL run and
+       ``make c2-release-check``, ``c2-release-bad``; sign-off equivalence and timing of
+       ``lfe_stage_c2``
    * - Q2
      - The top's bench expects 0x00004301 at 0x0C, so a C2 bench that changed only the
        rate formula could never pass on C2's RTL.

@@ -226,6 +226,56 @@ the formula's 16 (R20, the formula was corrected), and ``+test=errors`` received
 word after the shrink beyond capacity (R21, an RTL change). With both, all ten runs
 pass, in 127 s of the sign-off command's bench check.
 
+Revision C2 benches
+-------------------
+
+C2's benches are the released benches with C1's patch and then ``eco/c2_tb.patch``, which
+make applies to a copy. The patch changes the rate formula of the partition bench to
+Design specification, section Cycles per pixel of a stage, the expected ``REVISION`` of
+the top bench to 0x00004302, adds the ``FIGURE cycles_per_pixel_1x1`` lines and the runs
+below, and changes nothing else. The released rate run measures C_out + 6 and fails on
+C2's RTL by design, as do C1's ``REVISION`` read and C2's benches on C1's RTL
+(``make c2-bench-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what C2 adds
+   * - partition ``+test=rate +seed=9``
+     - 1x1 layers of C_out 1, 4, 7, 8, 9, 12, 14, 15 and 16, with the links free and with
+       the down link stalling in the tail, against the formula exactly; prints
+       ``FIGURE cycles_per_pixel_1x1`` for 16 to 16 channels.
+   * - partition ``+test=release +seed=10``
+     - The packer's slot held low at channel 8 for C_out 9 to 14, stage resets in a
+       requantizer tail, the last pixel of a strip, a change of layer between strips,
+       and loads in the last issue's cycle for C_out 7, 8, 15 and 16, each checked
+       against the reference model.
+   * - top ``+test=protocol +seed=9``
+     - At its end, four 1x1 layers of 16 to 16 channels, whose row period gives
+       ``FIGURE cycles_per_pixel_1x1`` of the chain (16).
+   * - top ``+test=revision +seed=12``
+     - C1's five ``REVISION`` cases with 0x00004302.
+
+The requantizer of C2 asserts ``result_read_before_load`` in every RTL run: no result set
+is written before the clock edge at which the previous set's last channel is read, and a
+load in that cycle passes. Gate-level runs carry no assertion. A checker in
+``tb/stage/release_check.sv`` counts, on RTL, the loads, those in the last issue's cycle,
+the word starts held at channels 0 and 8 and the resets in a tail. The sign-off bench may
+not bind it, so ``make c2-release-check`` runs every partition run with it bound and
+fails a run in which it was not. ``make c2-release-bad`` moves the release one channel
+early and before the word start at channel 8, and requires the assertion, and on a copy
+without the assertion the checker, to stop the release run. ``make c2-mixed-own`` runs the
+released ``+test=mixed +seed=10``, which the sign-off benches of C1 and C2 leave out at
+their run limit, on C1's and on C2's RTL.
+
+What C2's benches leave out: the case counts are enforced only in the checker's runs,
+and the sign-off runs check data and rate without knowing that the cases were reached.
+With the down link stalled, the rate is checked on the rows after the stall ends. The
+mutant draws of C2 did not fall on the release logic, and the survivors are those of C0
+and C1.
+
 Coverage and mutants
 --------------------
 

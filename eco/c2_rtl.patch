@@ -1,6 +1,6 @@
 --- a/rtl/stage/requant.sv
 +++ b/rtl/stage/requant.sv
-@@ -53,10 +53,20 @@
+@@ -53,10 +53,24 @@
    logic       issue;
    logic       channel_final;
  
@@ -19,6 +19,10 @@
    assign word_start = issue & (channel[2:0] == 3'd0);
 -  assign release_result = issue & channel_final;
 +  assign release_result = issue & (channel == release_channel);
++
++  // A set may load in the cycle of the last issue of the set before, never sooner.
++  result_read_before_load: assert property (@(posedge clk) disable iff (!rst_n)
++    load |-> !active || (issue && channel_final));
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
