@@ -43,11 +43,18 @@ build/lfe_top_c1/src/%: $(abspath build/lfe_top_c1/src/.patched)
 build/c2/src/%: $(abspath build/c2/src/.patched)
 	@test -f $@
 
-# a failed run leaves no netlist, so make stops here and the next call starts again
+# Each netlist is keyed on the synthesis script, its constraints, design file and sources,
+# which are read from the design file only when the netlist is wanted. A failed run leaves
+# no netlist, so make stops here and the next call starts again.
+include flow/keys.mk
+synth_levels = $(patsubst synth_json_%,%,$(filter synth_json_%,$(.VARIABLES)))
+$(foreach level,$(synth_levels),$(eval $(call stage_key,build/$(level)/synth/synth.v,tools/synth.tcl constraints/$(level).sdc \
+  $(synth_json_$(level)),SYNTH_VT synth_top_$(level))))
+
 .SECONDEXPANSION:
-build/lfe_stage/synth/synth.v build/lfe_top/synth/synth.v build/lfe_stage_hs/synth/synth.v \
-build/lfe_stage_c0/synth/synth.v build/lfe_top_c0/synth/synth.v build/lfe_top_c1/synth/synth.v \
-build/lfe_stage_c2/synth/synth.v build/lfe_top_c2/synth/synth.v: build/%/synth/synth.v: tools/synth.tcl constraints/%.sdc $$(synth_json_$$*) $$(call synth_files,$$(synth_json_$$*))
+$(foreach level,$(synth_levels),$(eval build/$(level)/synth/synth.v.key: $$$$(call synth_files,$(synth_json_$(level)))))
+
+build/%/synth/synth.v:
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/$*.sdc \
 	  SYNTH_DEFINES="$(call synth_defines,$(synth_json_$*))" taskset -c $(SYNTH_CPUS) \
