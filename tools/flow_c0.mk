@@ -9,10 +9,11 @@ lfe_stage_c0_1_synth = $(ROOT)/flow/lfe_stage_c0/config.mk $(lfe_stage_1_synth)
 lfe_stage_c0_2_1_floorplan = $(ROOT)/flow/scripts/clock_gates_c0.tcl $(ROOT)/flow/scripts/pins.tcl \
                              $(ROOT)/flow/scripts/scan_swap.tcl
 lfe_stage_c0_2_2_floorplan_macro = $(lfe_stage_2_2_floorplan_macro)
+lfe_stage_c0_2_3_floorplan_tapcell = $(lfe_stage_2_3_floorplan_tapcell)
 lfe_stage_c0_2_4_floorplan_pdn = $(ROOT)/flow/scripts/pdn_hs.tcl $(ROOT)/flow/scripts/pdn.tcl
 lfe_stage_c0_3_3_place_gp = $(lfe_stage_3_3_place_gp) $(ROOT)/flow/scripts/spares.tcl
 lfe_stage_c0_3_5_place_dp = $(lfe_stage_3_5_place_dp)
-lfe_stage_c0_restarts = $(lfe_stage_restarts) 2_4_floorplan_pdn
+lfe_stage_c0_restarts = $(lfe_stage_restarts)
 
 $(eval $(call pnr_level,lfe_stage_c0))
 

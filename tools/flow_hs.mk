@@ -8,10 +8,11 @@ lfe_stage_hs_netlist = build/lfe_stage_hs/synth/synth.v
 lfe_stage_hs_1_synth = $(ROOT)/flow/lfe_stage_hs/config.mk $(lfe_stage_1_synth)
 lfe_stage_hs_2_1_floorplan = $(lfe_stage_2_1_floorplan)
 lfe_stage_hs_2_2_floorplan_macro = $(lfe_stage_2_2_floorplan_macro)
+lfe_stage_hs_2_3_floorplan_tapcell = $(lfe_stage_2_3_floorplan_tapcell)
 lfe_stage_hs_2_4_floorplan_pdn = $(ROOT)/flow/scripts/pdn_hs.tcl $(ROOT)/flow/scripts/pdn.tcl
 lfe_stage_hs_3_3_place_gp = $(lfe_stage_3_3_place_gp)
 lfe_stage_hs_3_5_place_dp = $(lfe_stage_3_5_place_dp)
-lfe_stage_hs_restarts = $(lfe_stage_restarts) 2_4_floorplan_pdn
+lfe_stage_hs_restarts = $(lfe_stage_restarts)
 
 $(eval $(call pnr_level,lfe_stage_hs))
 

@@ -15,7 +15,7 @@ export STAGE_FAST_LIB ?= $(call lfe_top_stage_view,lfe_stage_fast.lib)
 export STAGE_GDS ?= $(ROOT)/build/lfe_stage/pnr/final.gds
 lfe_top_lefs = $(STAGE_LEF)
 
-# scripts that each stage reads, beyond those that the flow tracks itself
+# scripts that each stage reads
 lfe_top_1_synth = $(ROOT)/flow/lfe_top/config.mk
 lfe_top_2_1_floorplan = $(ROOT)/flow/lfe_top/config.mk $(ROOT)/flow/top/geometry.tcl $(ROOT)/flow/top/floorplan.tcl \
                         $(ROOT)/flow/top/scan_swap.tcl
@@ -48,7 +48,10 @@ lfe_top_stage_run = STAGE_DB=$(lfe_stage_newest) STAGE_LIBS="$(call lfe_stage_li
 	$(PNR_RUN) $(ROOT)/flow/top/stage_views.tcl > $(lfe_top_stage_views)/stage_views_$(1).log 2>&1 \
 	|| (tail -20 $(lfe_top_stage_views)/stage_views_$(1).log; false)
 
-$(addprefix $(lfe_top_stage_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib) &: $(lfe_stage_newest) $(ROOT)/flow/top/stage_views.tcl
+lfe_top_own_stage_views = $(addprefix $(lfe_top_stage_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
+$(eval $(call stage_key,$(lfe_top_own_stage_views),$(ROOT)/flow/top/stage_views.tcl \
+  $(if $(lfe_stage_newest),$(lfe_stage_newest) $(basename $(lfe_stage_newest)).sdc)))
+$(lfe_top_own_stage_views) &:
 	test -n "$(lfe_stage_newest)" || (echo "lfe_top: the partition has no placed database"; false)
 	mkdir -p $(lfe_top_stage_views)
 	grep -v set_driving_cell $(basename $(lfe_stage_newest)).sdc > $(lfe_top_stage_views)/lfe_stage.sdc
@@ -58,7 +61,7 @@ $(addprefix $(lfe_top_stage_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_f
 .PHONY: lfe_top-stage-views lfe_top-floorplan
 lfe_top-stage-views: $(STAGE_LEF) $(STAGE_LIB) $(STAGE_FAST_LIB)
 
-$(lfe_top_pnr)/stamps/2_1_floorplan: $(STAGE_LEF) $(STAGE_LIB) $(STAGE_FAST_LIB)
+$(lfe_top_pnr)/stamps/1_synth: $(STAGE_LEF) $(STAGE_LIB) $(STAGE_FAST_LIB)
 
 # floorplan figures and link lengths of the placed top
 lfe_top-floorplan:
@@ -92,30 +95,36 @@ lfe_top-check-bad:
 # clock tree, routing and the finished layout
 # The tree is bounded to 30 ps of skew, because the builder otherwise spends skew on
 # timing, and the clock pins are kept under 70 ps at SS on an LVT buffer tree.
-lfe_top_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
+lfe_top_cts_args = -repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+lfe_top_flow += CTS_ARGS='$(lfe_top_cts_args)'
 
 lfe_top_4_1_cts = $(ROOT)/flow/top/cts_prepare.tcl $(ROOT)/flow/top/cts_finish.tcl
+lfe_top_4_1_cts_values = lfe_top_cts_args
 lfe_top_late_restarts = 4_1_cts
 $(foreach stage,$(lfe_top_late_restarts),$(eval $(call pnr_restart,lfe_top,$(stage))))
 lfe_top_late_stamps = $(foreach stage,$(lfe_top_late_restarts),$(lfe_top_pnr)/stamps/$(stage))
 
 .PHONY: lfe_top-cts lfe_top-grt lfe_top-route lfe_top-final
 lfe_top-cts: lfe_top-place $(lfe_top_late_stamps)
-	$(lfe_top_flow) cts
+	+$(lfe_top_flow) cts
 
 lfe_top-grt: lfe_top-cts
-	$(lfe_top_flow) grt
+	+$(lfe_top_flow) grt
 
 lfe_top-route: lfe_top-grt
-	$(lfe_top_flow) route
+	+$(lfe_top_flow) route
 
-# the flow's final report, GDS merge and DEF, under the names that sign-off reads
-lfe_top-final: lfe_top-route
+# the flow's final report and DEF, then the GDS merge with the partition's, under the names
+# that sign-off reads
+.PHONY: lfe_top-final-report
+lfe_top-final-report: lfe_top-route
 	test -f $(STAGE_GDS) || (echo "lfe_top: the partition has no GDS at $(STAGE_GDS)"; false)
-	$(lfe_top_flow) finish
-	ln -sf $(lfe_top_results)/6_final.def $(lfe_top_pnr)/final.def
-	ln -sf $(lfe_top_results)/6_final.gds $(lfe_top_pnr)/final.gds
-	ln -sf $(lfe_top_results)/6_final.v $(lfe_top_pnr)/final.v
+	+$(lfe_top_flow) $(lfe_top_logs)/6_report.log $(lfe_top_results)/6_final.v $(lfe_top_results)/6_final.sdc
+
+$(eval $(call pnr_gds,lfe_top,$(STAGE_GDS) $(STAGE_LEF)))
+
+lfe_top-final: lfe_top-final-report $(lfe_top_results)/6_final.gds
+	$(call pnr_links,lfe_top)
 
 # timing, clock arrival and cell figures of a saved step (STEP=4_cts, 5_1_grt or 6_final)
 STEP ?= 6_final
