@@ -24,15 +24,17 @@ $(1)_b0_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW_
 
 # A copy of the A0 layout is the start, so that a rebuild of A0 during the ECO changes
 # neither the ECO nor the start that its checks compare with.
-$$($(1)_b0_start)/6_final.odb: $$($(1)_results)/6_final.odb
+$(call stage_key,$$($(1)_b0_start)/6_final.odb,$$(addprefix $$($(1)_results)/6_final.,odb def spef v))
+$$($(1)_b0_start)/6_final.odb:
 	mkdir -p $$(@D)
 	cp $$(addprefix $$($(1)_results)/6_final.,def spef v) $$(@D)/
 	$$(eco_start_$(1))
-	cp $$< $$@
+	cp $$($(1)_results)/6_final.odb $$@
 
 # the ECO, whose last router count is held to zero
-$$($(1)_b0_results)/6_final.odb: $$($(1)_b0_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl \
-                                 $(ROOT)/constraints/$(1).sdc $(ROOT)/constraints/$(1)_b0.sdc
+$(call stage_key,$$($(1)_b0_results)/6_final.odb,$$(addprefix $$($(1)_b0_start)/6_final.,odb def spef) \
+  $(ROOT)/flow/eco/b0.tcl $(ROOT)/flow/$(1)/config.mk $(ROOT)/constraints/$(1).sdc $(ROOT)/constraints/$(1)_b0.sdc,eco_run_$(1) ECO_ROUNDS)
+$$($(1)_b0_results)/6_final.odb:
 	rm -f $$(addprefix $$(@D)/6_final.,odb def v spef gds)
 	mkdir -p $$(@D) $$($(1)_b0_logs) $$($(1)_b0_reports)
 	$$(eco_run_$(1)) ECO_SPEF=$$($(1)_b0_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/$(1)_b0.sdc \
@@ -44,7 +46,8 @@ $$($(1)_b0_results)/6_final.odb: $$($(1)_b0_start)/6_final.odb $(ROOT)/flow/eco/
 	  *) echo "$(1) B0: the router's last count is not zero: $$$$last"; rm -f $$@; exit 1;; esac
 
 # the GDS, merged by the flow's own step
-$$($(1)_b0_results)/6_final.gds: $$($(1)_b0_results)/6_final.odb
+$(call stage_key,$$($(1)_b0_results)/6_final.gds,$$($(1)_b0_results)/6_final.def)
+$$($(1)_b0_results)/6_final.gds:
 	$$($(1)_b0_flow) do-gds > $$($(1)_b0_logs)/6_gds.log 2>&1 || (tail -20 $$($(1)_b0_logs)/6_gds.log; false)
 	test -s $$@
 endef
@@ -62,15 +65,22 @@ eco_run_lfe_stage = ECO_START=$(lfe_stage_b0_start)/6_final.odb ECO_HOLD_MARGIN=
 lfe_stage_b0_views = $(lfe_stage_b0)/views
 lfe_stage_b0_view_files = $(addprefix $(lfe_stage_b0_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib)
 
-$(lfe_stage_b0_view_files) &: $(lfe_stage_b0_results)/6_final.odb $(ROOT)/flow/scripts/views.tcl
-	mkdir -p $(lfe_stage_b0_views)
+$(eval $(call stage_key,$(lfe_stage_b0_view_files),$(lfe_stage_b0_results)/6_final.odb \
+  $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/trim_abstract.py $(ROOT)/constraints/lfe_stage_b0.sdc \
+  $(ROOT)/flow/lfe_stage/config.mk))
+$(lfe_stage_b0_view_files) &:
+	rm -rf $(lfe_stage_b0_views)/new && mkdir -p $(lfe_stage_b0_views)/new
 	for corner in slow typical fast; do \
-	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_b0_views) $(lfe_stage_b0_flow) command \
+	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_b0_views)/new $(lfe_stage_b0_flow) command \
 	    LFE_STAGE_SDC=$(ROOT)/constraints/lfe_stage_b0.sdc OR_ARGS="-exit $(ROOT)/flow/scripts/views.tcl" \
 	    > $(lfe_stage_b0_logs)/6_9_views_$$corner.log 2>&1 \
 	    || { tail -20 $(lfe_stage_b0_logs)/6_9_views_$$corner.log; exit 1; }; \
 	done
-	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_b0_views)/lfe_stage.lef
+	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_b0_views)/new/lfe_stage.lef
+	cd $(lfe_stage_b0_views)/new && for view in $(notdir $(lfe_stage_b0_view_files)); do \
+	  test -s $$view || { echo "lfe_stage B0: no $$view written"; exit 1; }; done
+	mv $(addprefix $(lfe_stage_b0_views)/new/,$(notdir $(lfe_stage_b0_view_files))) $(lfe_stage_b0_views)/
+	rmdir $(lfe_stage_b0_views)/new
 
 .PHONY: lfe_stage-b0
 lfe_stage-b0: $(lfe_stage_b0_results)/6_final.gds $(lfe_stage_b0_view_files)
@@ -87,12 +97,12 @@ eco_run_lfe_top = ECO_START=$(lfe_top_b0_start)/6_final.def ECO_NEW_ABSTRACTS=lf
                   ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' ECO_MEND_CELL=HB1xp67_ASAP7_75t_R \
                   ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
 
-$(lfe_top_b0_results)/6_final.odb: $(lfe_stage_b0_view_files)
+$(lfe_top_b0_results)/6_final.odb.key: $(lfe_stage_b0_view_files)
 
 # the A0 partition views that the A0 top was timed with, for its figures
-$(lfe_top_b0_start)/6_final.odb: $(STAGE_LIB) $(STAGE_FAST_LIB)
+$(lfe_top_b0_start)/6_final.odb.key: $(STAGE_LIB) $(STAGE_FAST_LIB)
 eco_start_lfe_top = mkdir -p $(lfe_top_b0_start)/stage && cp $(STAGE_LIB) $(STAGE_FAST_LIB) $(lfe_top_b0_start)/stage/
-$(lfe_top_b0_results)/6_final.gds: $(lfe_stage_b0_results)/6_final.gds
+$(lfe_top_b0_results)/6_final.gds.key: $(lfe_stage_b0_results)/6_final.gds $(lfe_stage_b0_views)/lfe_stage.lef
 
 .PHONY: lfe_top-b0
 lfe_top-b0: $(lfe_top_b0_results)/6_final.gds
