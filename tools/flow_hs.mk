@@ -19,34 +19,39 @@ $(eval $(call pnr_level,lfe_stage_hs))
 # The leaves aim at 60 ps of slew over clusters at most 30 um across. On HS's placement
 # that clocked the latest register at 172 ps at SS, against 181 ps with the slew aim alone
 # and 180 ps at A0's settings, which left the partition pins no window at the top.
-lfe_stage_hs_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 60 -sink_clustering_max_diameter 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+lfe_stage_hs_cts_args = -repair_clock_nets -max_skew 30 -max_slew 60 -sink_clustering_max_diameter 30 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+lfe_stage_hs_flow += CTS_ARGS='$(lfe_stage_hs_cts_args)'
 
 lfe_stage_hs_4_1_cts = $(lfe_stage_4_1_cts)
+lfe_stage_hs_4_1_cts_values = lfe_stage_hs_cts_args
 $(eval $(call pnr_restart,lfe_stage_hs,4_1_cts))
 
 .PHONY: lfe_stage_hs-cts lfe_stage_hs-grt lfe_stage_hs-route lfe_stage_hs-final lfe_stage_hs-views
 lfe_stage_hs-cts: lfe_stage_hs-place $(lfe_stage_hs_pnr)/stamps/4_1_cts
-	$(lfe_stage_hs_flow) cts
+	+$(lfe_stage_hs_flow) cts
 
 lfe_stage_hs-grt: lfe_stage_hs-cts
-	$(lfe_stage_hs_flow) grt
+	+$(lfe_stage_hs_flow) grt
 
 lfe_stage_hs-route: lfe_stage_hs-grt
-	$(lfe_stage_hs_flow) route
+	+$(lfe_stage_hs_flow) route
 
-lfe_stage_hs-final: lfe_stage_hs-route
+.PHONY: lfe_stage_hs-final-report
+lfe_stage_hs-final-report: lfe_stage_hs-route
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_hs_logs)/5_2_route.log
-	$(lfe_stage_hs_flow) finish
-	ln -sf $(lfe_stage_hs_results)/6_final.def $(lfe_stage_hs_pnr)/final.def
-	ln -sf $(lfe_stage_hs_results)/6_final.gds $(lfe_stage_hs_pnr)/final.gds
-	ln -sf $(lfe_stage_hs_results)/6_final.v $(lfe_stage_hs_pnr)/final.v
+	+$(lfe_stage_hs_flow) $(lfe_stage_hs_logs)/6_report.log $(lfe_stage_hs_results)/6_final.v $(lfe_stage_hs_results)/6_final.sdc
 
-# abstract and timing views, one corner a session
-# The views are written afresh each time and replace the kept ones only where their
-# content differs, so that the HS top, laid out on them, is not laid out again when they
-# come out the same (make handoff did so before).
+$(eval $(call pnr_gds,lfe_stage_hs))
+
+lfe_stage_hs-final: lfe_stage_hs-final-report $(lfe_stage_hs_results)/6_final.gds
+	$(call pnr_links,lfe_stage_hs)
+
+# abstract and timing views, one corner a session, moved in together once all are written
 lfe_stage_hs_views = $(ROOT)/build/lfe_stage_hs/views
-lfe_stage_hs-views: lfe_stage_hs-final
+lfe_stage_hs_view_files = $(addprefix $(lfe_stage_hs_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib)
+$(eval $(call stage_key,$(lfe_stage_hs_view_files),$(lfe_stage_hs_results)/6_final.odb $(ROOT)/flow/scripts/views.tcl \
+  $(ROOT)/flow/scripts/trim_abstract.py $(ROOT)/constraints/lfe_stage_hs.sdc $(lfe_stage_hs_1_synth)))
+$(lfe_stage_hs_view_files) &:
 	rm -rf $(lfe_stage_hs_views)/new && mkdir -p $(lfe_stage_hs_views)/new
 	for corner in slow typical fast; do \
 	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_hs_views)/new $(lfe_stage_hs_flow) command \
@@ -54,13 +59,12 @@ lfe_stage_hs-views: lfe_stage_hs-final
 	    || { tail -20 $(lfe_stage_hs_logs)/6_9_views_$$corner.log; exit 1; }; \
 	done
 	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_hs_views)/new/lfe_stage.lef
-	for view in lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib; do \
-	  test -s $(lfe_stage_hs_views)/new/$$view || { echo "lfe_stage HS: no $$view written"; exit 1; }; \
-	  cmp -s $(lfe_stage_hs_views)/new/$$view $(lfe_stage_hs_views)/$$view \
-	    && echo "lfe_stage HS: $$view unchanged" \
-	    || cp $(lfe_stage_hs_views)/new/$$view $(lfe_stage_hs_views)/$$view; \
-	done
-	rm -rf $(lfe_stage_hs_views)/new
+	cd $(lfe_stage_hs_views)/new && for view in $(notdir $(lfe_stage_hs_view_files)); do \
+	  test -s $$view || { echo "lfe_stage HS: no $$view written"; exit 1; }; done
+	mv $(addprefix $(lfe_stage_hs_views)/new/,$(notdir $(lfe_stage_hs_view_files))) $(lfe_stage_hs_views)/
+	rmdir $(lfe_stage_hs_views)/new
+
+lfe_stage_hs-views: lfe_stage_hs-final $(lfe_stage_hs_view_files)
 	ls -l $(lfe_stage_hs_views)
 
 .PHONY: lfe_stage_hs-route-report
@@ -82,33 +86,38 @@ lfe_top_hs_restarts = $(lfe_top_restarts)
 $(eval $(call pnr_level,lfe_top_hs))
 
 lfe_top_hs_stage_views = $(addprefix $(lfe_stage_hs_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
+lfe_top_hs_cts_args = -repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 lfe_top_hs_flow += STAGE_LEF=$(lfe_stage_hs_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_hs_views)/lfe_stage_slow.lib \
                    STAGE_FAST_LIB=$(lfe_stage_hs_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_hs_results)/6_final.gds \
-                   CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
+                   CTS_ARGS='$(lfe_top_hs_cts_args)'
 
-$(lfe_top_hs_pnr)/stamps/2_1_floorplan: $(lfe_top_hs_stage_views)
+$(lfe_top_hs_pnr)/stamps/1_synth: $(lfe_top_hs_stage_views)
 
 lfe_top_hs_4_1_cts = $(lfe_top_4_1_cts)
+lfe_top_hs_4_1_cts_values = lfe_top_hs_cts_args
 lfe_top_hs_5_1_grt = $(ROOT)/flow/top/grt_finish.tcl
 $(eval $(call pnr_restart,lfe_top_hs,4_1_cts))
 $(eval $(call pnr_restart,lfe_top_hs,5_1_grt))
 
 .PHONY: lfe_top_hs-cts lfe_top_hs-grt lfe_top_hs-route lfe_top_hs-final lfe_top_hs-timing
 lfe_top_hs-cts: lfe_top_hs-place $(lfe_top_hs_pnr)/stamps/4_1_cts $(lfe_top_hs_pnr)/stamps/5_1_grt
-	$(lfe_top_hs_flow) cts
+	+$(lfe_top_hs_flow) cts
 
 lfe_top_hs-grt: lfe_top_hs-cts
-	$(lfe_top_hs_flow) grt
+	+$(lfe_top_hs_flow) grt
 
 lfe_top_hs-route: lfe_top_hs-grt
-	$(lfe_top_hs_flow) route
+	+$(lfe_top_hs_flow) route
 
-lfe_top_hs-final: lfe_top_hs-route
+.PHONY: lfe_top_hs-final-report
+lfe_top_hs-final-report: lfe_top_hs-route
 	test -f $(lfe_stage_hs_results)/6_final.gds || (echo "lfe_top_hs: the partition has no HS GDS"; false)
-	$(lfe_top_hs_flow) finish
-	ln -sf $(lfe_top_hs_results)/6_final.def $(lfe_top_hs_pnr)/final.def
-	ln -sf $(lfe_top_hs_results)/6_final.gds $(lfe_top_hs_pnr)/final.gds
-	ln -sf $(lfe_top_hs_results)/6_final.v $(lfe_top_hs_pnr)/final.v
+	+$(lfe_top_hs_flow) $(lfe_top_hs_logs)/6_report.log $(lfe_top_hs_results)/6_final.v $(lfe_top_hs_results)/6_final.sdc
+
+$(eval $(call pnr_gds,lfe_top_hs,$(lfe_stage_hs_results)/6_final.gds $(lfe_stage_hs_views)/lfe_stage.lef))
+
+lfe_top_hs-final: lfe_top_hs-final-report $(lfe_top_hs_results)/6_final.gds
+	$(call pnr_links,lfe_top_hs)
 
 lfe_top_hs-timing:
 	$(lfe_top_hs_flow) command OR_ARGS="-exit $(ROOT)/flow/top/report_clock.tcl" REPORT_DB=$(STEP).odb REPORT_SDC=$(STEP).sdc \
@@ -162,17 +171,21 @@ lfe_top_hs_eco_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f 
                          STAGE_LEF=$(lfe_stage_hs_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_hs_views)/lfe_stage_slow.lib \
                          STAGE_FAST_LIB=$(lfe_stage_hs_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_hs_results)/6_final.gds
 
-$(lfe_top_hs_eco_start)/6_final.odb: $(lfe_top_hs_results)/6_final.odb
+$(eval $(call stage_key,$(lfe_top_hs_eco_start)/6_final.odb,$(addprefix $(lfe_top_hs_results)/6_final.,odb def spef v sdc)))
+$(lfe_top_hs_eco_start)/6_final.odb:
 	mkdir -p $(@D)
 	cp $(addprefix $(lfe_top_hs_results)/6_final.,def spef v sdc) $(@D)/
-	cp $< $@
+	cp $(lfe_top_hs_results)/6_final.odb $@
 
-$(lfe_top_hs_eco_results)/6_final.odb: $(lfe_top_hs_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_hs.sdc
+lfe_top_hs_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
+                     ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
+$(eval $(call stage_key,$(lfe_top_hs_eco_results)/6_final.odb,$(addprefix $(lfe_top_hs_eco_start)/6_final.,odb spef sdc) \
+  $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_hs.sdc $(lfe_top_hs_1_synth) $(lfe_top_hs_stage_views),lfe_top_hs_eco_run))
+$(lfe_top_hs_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(lfe_top_hs_eco_logs) $(lfe_top_hs_eco_reports)
-	ECO_START=$< ECO_SPEF=$(lfe_top_hs_eco_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_hs.sdc \
-	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
-	  ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
+	ECO_START=$(lfe_top_hs_eco_start)/6_final.odb ECO_SPEF=$(lfe_top_hs_eco_start)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/lfe_top_hs.sdc $(lfe_top_hs_eco_run) \
 	  $(lfe_top_hs_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/b0.tcl" \
 	  > $(lfe_top_hs_eco_logs)/6_eco.log 2>&1 || (tail -30 $(lfe_top_hs_eco_logs)/6_eco.log; rm -f $@; false)
 	cp $(lfe_top_hs_eco_start)/6_final.sdc $(@D)/6_final.sdc
@@ -181,7 +194,9 @@ $(lfe_top_hs_eco_results)/6_final.odb: $(lfe_top_hs_eco_start)/6_final.odb $(ROO
 	case "$$last" in *"violations = 0.") echo "lfe_top HS: routed without violations";; \
 	  *) echo "lfe_top HS: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
 
-$(lfe_top_hs_eco_results)/6_final.gds: $(lfe_top_hs_eco_results)/6_final.odb
+$(eval $(call stage_key,$(lfe_top_hs_eco_results)/6_final.gds,$(lfe_top_hs_eco_results)/6_final.def \
+  $(lfe_stage_hs_results)/6_final.gds $(lfe_stage_hs_views)/lfe_stage.lef))
+$(lfe_top_hs_eco_results)/6_final.gds:
 	$(lfe_top_hs_eco_flow) do-gds > $(lfe_top_hs_eco_logs)/6_gds.log 2>&1 || (tail -20 $(lfe_top_hs_eco_logs)/6_gds.log; false)
 	test -s $@
 
