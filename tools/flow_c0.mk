@@ -19,49 +19,65 @@ $(eval $(call pnr_level,lfe_stage_c0))
 
 # A0's tree settings. With HS's (60 ps of slew over clusters at most 30 um across) the
 # latest registers came 1.3 ps later.
-lfe_stage_c0_flow += CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}'
+lfe_stage_c0_cts_args = -repair_clock_nets -max_skew 30 -max_slew 55 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+lfe_stage_c0_flow += CTS_ARGS='$(lfe_stage_c0_cts_args)'
 
 lfe_stage_c0_4_1_cts = $(ROOT)/flow/scripts/cts_prepare_c0.tcl $(ROOT)/flow/scripts/cts_finish_c0.tcl \
                        $(ROOT)/flow/scripts/clock_tree_c0.tcl $(ROOT)/flow/scripts/port_buffers.tcl
+lfe_stage_c0_4_1_cts_values = lfe_stage_c0_cts_args
 $(eval $(call pnr_restart,lfe_stage_c0,4_1_cts))
 
 .PHONY: lfe_stage_c0-cts lfe_stage_c0-grt lfe_stage_c0-route lfe_stage_c0-final lfe_stage_c0-views
 lfe_stage_c0-cts: lfe_stage_c0-place $(lfe_stage_c0_pnr)/stamps/4_1_cts
-	$(lfe_stage_c0_flow) cts
+	+$(lfe_stage_c0_flow) cts
 
 lfe_stage_c0-grt: lfe_stage_c0-cts
-	$(lfe_stage_c0_flow) grt
+	+$(lfe_stage_c0_flow) grt
 
 lfe_stage_c0-route: lfe_stage_c0-grt
-	$(lfe_stage_c0_flow) route
+	+$(lfe_stage_c0_flow) route
 
 # The clock ECO after the final report (flow/eco/clock_sinks.tcl) sizes down tree buffers
 # while a sink lies outside the partition's window of 120 to 180 ps less 0.5 ps, judged on
-# the extraction at SS, on the final database in place. It changes nothing on a database
-# whose sinks already lie inside, so the step runs each time, and the second finish merges
-# the GDS again only where the ECO wrote a new DEF. Its log starts anew with each final
-# report and keeps the later runs on the same database below the first.
+# the extraction at SS. It works on the final database in place and writes it only where
+# it changed a buffer, so its key is taken from the final files as it leaves them. A change
+# of its script or settings makes the flow write the final report again first, so that the
+# ECO starts from the flow's own database. Its log starts anew with each final report.
 lfe_stage_c0_clock_sizes = $(addsuffix _ASAP7_75t_SL,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f \
                              BUFx16f BUFx24)
-lfe_stage_c0-final: lfe_stage_c0-route
-	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_c0_logs)/5_2_route.log
-	$(lfe_stage_c0_flow) finish
-	log=$(lfe_stage_c0_logs)/6_clock.log; \
-	if [ ! -f $$log ] || [ $(lfe_stage_c0_logs)/6_report.log -nt $$log ]; then : > $$log; fi; \
-	ECO_START=$(lfe_stage_c0_results)/6_final.odb ECO_SPEF=$(lfe_stage_c0_results)/6_final.spef \
-	  ECO_SDC=$(ROOT)/constraints/lfe_stage_c0.sdc ECO_CLOCK_WINDOW='120 180' ECO_CLOCK_GUARD=0.5 \
-	  ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25 \
-	  $(lfe_stage_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
-	  >> $$log 2>&1 || (tail -30 $$log; false)
-	@grep '^clock eco' $(lfe_stage_c0_logs)/6_clock.log
-	$(lfe_stage_c0_flow) finish
-	ln -sf $(lfe_stage_c0_results)/6_final.def $(lfe_stage_c0_pnr)/final.def
-	ln -sf $(lfe_stage_c0_results)/6_final.gds $(lfe_stage_c0_pnr)/final.gds
-	ln -sf $(lfe_stage_c0_results)/6_final.v $(lfe_stage_c0_pnr)/final.v
+lfe_stage_c0_clock_eco = ECO_CLOCK_WINDOW='120 180' ECO_CLOCK_GUARD=0.5 ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' \
+                         ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25
+lfe_stage_c0_6_report = $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_stage_c0.sdc
+lfe_stage_c0_6_report_values = lfe_stage_c0_clock_eco
+$(eval $(call pnr_restart,lfe_stage_c0,6_report))
 
-# abstract and timing views, one corner a session, kept where their content is unchanged
+.PHONY: lfe_stage_c0-final-report
+lfe_stage_c0-final-report: lfe_stage_c0-route $(lfe_stage_c0_pnr)/stamps/6_report
+	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_c0_logs)/5_2_route.log
+	+$(lfe_stage_c0_flow) $(lfe_stage_c0_logs)/6_report.log $(lfe_stage_c0_results)/6_final.v $(lfe_stage_c0_results)/6_final.sdc
+
+$(eval $(call stage_key,$(lfe_stage_c0_logs)/6_clock.log,$(addprefix $(lfe_stage_c0_results)/6_final.,odb def spef v) \
+  $(lfe_stage_c0_6_report),lfe_stage_c0_clock_eco))
+$(lfe_stage_c0_logs)/6_clock.log:
+	log=$@; if [ ! -f $$log ] || [ $(lfe_stage_c0_logs)/6_report.log -nt $$log ]; then : > $$log; fi; \
+	ECO_START=$(lfe_stage_c0_results)/6_final.odb ECO_SPEF=$(lfe_stage_c0_results)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/lfe_stage_c0.sdc $(lfe_stage_c0_clock_eco) \
+	  $(lfe_stage_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
+	  >> $$log 2>&1 || (tail -30 $$log; rm -f $@.key; false)
+	@grep '^clock eco' $@
+	$(call stage_key_refresh,$@)
+
+$(eval $(call pnr_gds,lfe_stage_c0))
+
+lfe_stage_c0-final: lfe_stage_c0-final-report $(lfe_stage_c0_logs)/6_clock.log $(lfe_stage_c0_results)/6_final.gds
+	$(call pnr_links,lfe_stage_c0)
+
+# abstract and timing views, one corner a session, moved in together once all are written
 lfe_stage_c0_views = $(ROOT)/build/lfe_stage_c0/views
-lfe_stage_c0-views: lfe_stage_c0-final
+lfe_stage_c0_view_files = $(addprefix $(lfe_stage_c0_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib)
+$(eval $(call stage_key,$(lfe_stage_c0_view_files),$(lfe_stage_c0_results)/6_final.odb $(ROOT)/flow/scripts/views.tcl \
+  $(ROOT)/flow/scripts/trim_abstract.py $(ROOT)/constraints/lfe_stage_c0.sdc $(lfe_stage_c0_1_synth)))
+$(lfe_stage_c0_view_files) &:
 	rm -rf $(lfe_stage_c0_views)/new && mkdir -p $(lfe_stage_c0_views)/new
 	for corner in slow typical fast; do \
 	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(lfe_stage_c0_views)/new $(lfe_stage_c0_flow) command \
@@ -69,13 +85,12 @@ lfe_stage_c0-views: lfe_stage_c0-final
 	    || { tail -20 $(lfe_stage_c0_logs)/6_9_views_$$corner.log; exit 1; }; \
 	done
 	python3 $(ROOT)/flow/scripts/trim_abstract.py $(lfe_stage_c0_views)/new/lfe_stage.lef
-	for view in lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib; do \
-	  test -s $(lfe_stage_c0_views)/new/$$view || { echo "lfe_stage C0: no $$view written"; exit 1; }; \
-	  cmp -s $(lfe_stage_c0_views)/new/$$view $(lfe_stage_c0_views)/$$view \
-	    && echo "lfe_stage C0: $$view unchanged" \
-	    || cp $(lfe_stage_c0_views)/new/$$view $(lfe_stage_c0_views)/$$view; \
-	done
-	rm -rf $(lfe_stage_c0_views)/new
+	cd $(lfe_stage_c0_views)/new && for view in $(notdir $(lfe_stage_c0_view_files)); do \
+	  test -s $$view || { echo "lfe_stage C0: no $$view written"; exit 1; }; done
+	mv $(addprefix $(lfe_stage_c0_views)/new/,$(notdir $(lfe_stage_c0_view_files))) $(lfe_stage_c0_views)/
+	rmdir $(lfe_stage_c0_views)/new
+
+lfe_stage_c0-views: lfe_stage_c0-final $(lfe_stage_c0_view_files)
 	ls -l $(lfe_stage_c0_views)
 
 .PHONY: lfe_stage_c0-route-report lfe_stage_c0-route-image
@@ -104,34 +119,39 @@ $(eval $(call pnr_level,lfe_top_c0))
 lfe_top_c0_stage_views = $(addprefix $(lfe_stage_c0_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
 # The top's tree is built without BUFx4, whose chains of small balancing buffers made the
 # latest free registers 46 ps later than A0's.
+lfe_top_c0_cts_args = -repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 lfe_top_c0_flow += STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_c0_views)/lfe_stage_slow.lib \
                    STAGE_FAST_LIB=$(lfe_stage_c0_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_c0_results)/6_final.gds \
-                   CTS_ARGS='-repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}'
+                   CTS_ARGS='$(lfe_top_c0_cts_args)'
 
-$(lfe_top_c0_pnr)/stamps/2_1_floorplan: $(lfe_top_c0_stage_views)
+$(lfe_top_c0_pnr)/stamps/1_synth: $(lfe_top_c0_stage_views)
 
 lfe_top_c0_4_1_cts = $(ROOT)/flow/top/cts_prepare_c0.tcl $(ROOT)/flow/top/cts_finish_c0.tcl \
                      $(ROOT)/flow/scripts/clock_tree_c0.tcl
+lfe_top_c0_4_1_cts_values = lfe_top_c0_cts_args
 lfe_top_c0_5_1_grt = $(ROOT)/flow/top/grt_finish.tcl
 $(eval $(call pnr_restart,lfe_top_c0,4_1_cts))
 $(eval $(call pnr_restart,lfe_top_c0,5_1_grt))
 
 .PHONY: lfe_top_c0-cts lfe_top_c0-grt lfe_top_c0-route lfe_top_c0-final lfe_top_c0-timing
 lfe_top_c0-cts: lfe_top_c0-place $(lfe_top_c0_pnr)/stamps/4_1_cts $(lfe_top_c0_pnr)/stamps/5_1_grt
-	$(lfe_top_c0_flow) cts
+	+$(lfe_top_c0_flow) cts
 
 lfe_top_c0-grt: lfe_top_c0-cts
-	$(lfe_top_c0_flow) grt
+	+$(lfe_top_c0_flow) grt
 
 lfe_top_c0-route: lfe_top_c0-grt
-	$(lfe_top_c0_flow) route
+	+$(lfe_top_c0_flow) route
 
-lfe_top_c0-final: lfe_top_c0-route
+.PHONY: lfe_top_c0-final-report
+lfe_top_c0-final-report: lfe_top_c0-route
 	test -f $(lfe_stage_c0_results)/6_final.gds || (echo "lfe_top_c0: the partition has no C0 GDS"; false)
-	$(lfe_top_c0_flow) finish
-	ln -sf $(lfe_top_c0_results)/6_final.def $(lfe_top_c0_pnr)/final.def
-	ln -sf $(lfe_top_c0_results)/6_final.gds $(lfe_top_c0_pnr)/final.gds
-	ln -sf $(lfe_top_c0_results)/6_final.v $(lfe_top_c0_pnr)/final.v
+	+$(lfe_top_c0_flow) $(lfe_top_c0_logs)/6_report.log $(lfe_top_c0_results)/6_final.v $(lfe_top_c0_results)/6_final.sdc
+
+$(eval $(call pnr_gds,lfe_top_c0,$(lfe_stage_c0_results)/6_final.gds $(lfe_stage_c0_views)/lfe_stage.lef))
+
+lfe_top_c0-final: lfe_top_c0-final-report $(lfe_top_c0_results)/6_final.gds
+	$(call pnr_links,lfe_top_c0)
 
 lfe_top_c0-timing:
 	$(lfe_top_c0_flow) command OR_ARGS="-exit $(ROOT)/flow/top/report_clock.tcl" REPORT_DB=$(STEP).odb REPORT_SDC=$(STEP).sdc \
@@ -163,22 +183,29 @@ lfe_top_c0_eco_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f 
                          STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_c0_views)/lfe_stage_slow.lib \
                          STAGE_FAST_LIB=$(lfe_stage_c0_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_c0_results)/6_final.gds
 
-$(lfe_top_c0_eco_start)/6_final.odb: $(lfe_top_c0_results)/6_final.odb
+$(eval $(call stage_key,$(lfe_top_c0_eco_start)/6_final.odb,$(addprefix $(lfe_top_c0_results)/6_final.,odb def spef v sdc)))
+$(lfe_top_c0_eco_start)/6_final.odb:
 	mkdir -p $(@D)
 	cp $(addprefix $(lfe_top_c0_results)/6_final.,def spef v sdc) $(@D)/
-	cp $< $@
+	cp $(lfe_top_c0_results)/6_final.odb $@
 
 # The clock ECO after it (flow/eco/clock_sinks.tcl) sizes down tree buffers on the paths
 # of the earliest and latest sinks while a clk_core sink of the block lies outside 230 to
 # 320 ps, or a partition pin outside 110 to 140 ps, less 0.5 ps, judged on the extraction
 # at SS.
-$(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_c0.sdc \
-                                      $(ROOT)/flow/eco/clock_sinks.tcl
+lfe_top_c0_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
+                     ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
+lfe_top_c0_clock_eco = ECO_CLOCK_WINDOW='230 320' ECO_CLOCK_PIN_WINDOW='$(c0_stage_pin_window)' ECO_CLOCK_GUARD=0.5 \
+                       ECO_CLOCK_CANDIDATES=paths ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 \
+                       ECO_CLOCK_SETUP_FLOOR=25
+$(eval $(call stage_key,$(lfe_top_c0_eco_results)/6_final.odb,$(addprefix $(lfe_top_c0_eco_start)/6_final.,odb spef sdc) \
+  $(ROOT)/flow/eco/b0.tcl $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_top_c0.sdc $(lfe_top_c0_1_synth) \
+  $(lfe_top_c0_stage_views),lfe_top_c0_eco_run lfe_top_c0_clock_eco))
+$(lfe_top_c0_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(lfe_top_c0_eco_logs) $(lfe_top_c0_eco_reports)
-	ECO_START=$< ECO_SPEF=$(lfe_top_c0_eco_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc \
-	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
-	  ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
+	ECO_START=$(lfe_top_c0_eco_start)/6_final.odb ECO_SPEF=$(lfe_top_c0_eco_start)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc $(lfe_top_c0_eco_run) \
 	  $(lfe_top_c0_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/b0.tcl" \
 	  > $(lfe_top_c0_eco_logs)/6_eco.log 2>&1 || (tail -30 $(lfe_top_c0_eco_logs)/6_eco.log; rm -f $@; false)
 	cp $(lfe_top_c0_eco_start)/6_final.sdc $(@D)/6_final.sdc
@@ -186,14 +213,14 @@ $(lfe_top_c0_eco_results)/6_final.odb: $(lfe_top_c0_eco_start)/6_final.odb $(ROO
 	@last=$$(grep 'Number of violations' $(lfe_top_c0_eco_logs)/6_eco.log | tail -1); \
 	case "$$last" in *"violations = 0.") echo "lfe_top C0: routed without violations";; \
 	  *) echo "lfe_top C0: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
-	ECO_START=$@ ECO_SPEF=$(@D)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc ECO_CLOCK_WINDOW='230 320' \
-	  ECO_CLOCK_PIN_WINDOW='$(c0_stage_pin_window)' ECO_CLOCK_GUARD=0.5 ECO_CLOCK_CANDIDATES=paths \
-	  ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25 \
+	ECO_START=$@ ECO_SPEF=$(@D)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_c0.sdc $(lfe_top_c0_clock_eco) \
 	  $(lfe_top_c0_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
 	  > $(lfe_top_c0_eco_logs)/6_clock.log 2>&1 || (tail -30 $(lfe_top_c0_eco_logs)/6_clock.log; rm -f $@; false)
 	@grep '^clock eco' $(lfe_top_c0_eco_logs)/6_clock.log
 
-$(lfe_top_c0_eco_results)/6_final.gds: $(lfe_top_c0_eco_results)/6_final.odb
+$(eval $(call stage_key,$(lfe_top_c0_eco_results)/6_final.gds,$(lfe_top_c0_eco_results)/6_final.def \
+  $(lfe_stage_c0_results)/6_final.gds $(lfe_stage_c0_views)/lfe_stage.lef))
+$(lfe_top_c0_eco_results)/6_final.gds:
 	$(lfe_top_c0_eco_flow) do-gds > $(lfe_top_c0_eco_logs)/6_gds.log 2>&1 || (tail -20 $(lfe_top_c0_eco_logs)/6_gds.log; false)
 	test -s $@
 
