@@ -24,8 +24,9 @@ c1_liberty = '$(c1_kit_libs)/asap7sc7p5t_*_RVT_SS_*' '$(c1_kit_libs)/asap7sc7p5t
 # logic difference of C1's synthesis against C0's, and its patch in spare-cell kinds
 # The partitions are boundaries known by their RTL's ports, so that the difference needs no
 # routed partition.
-$(c1_eco)/difference.json: $(ROOT)/build/lfe_top_c0/synth/synth.v $(ROOT)/build/lfe_top_c1/synth/synth.v \
-                           $(ROOT)/scripts/netlist_difference.py $(ROOT)/rtl/stage/lfe_stage.sv
+$(eval $(call stage_key,$(c1_eco)/difference.json,$(ROOT)/build/lfe_top_c0/synth/synth.v $(ROOT)/build/lfe_top_c1/synth/synth.v \
+  $(ROOT)/scripts/netlist_difference.py $(ROOT)/rtl/stage/lfe_stage.sv,C1_DECODE c1_liberty))
+$(c1_eco)/difference.json:
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/netlist_difference.py --old $(ROOT)/build/lfe_top_c0/synth/synth.v \
 	  --new $(ROOT)/build/lfe_top_c1/synth/synth.v --liberty $(c1_liberty) --block $(ROOT)/rtl/stage/lfe_stage.sv \
@@ -35,28 +36,34 @@ $(c1_eco)/difference.json: $(ROOT)/build/lfe_top_c0/synth/synth.v $(ROOT)/build/
 	mv $@.new $@
 	cat $(c1_eco)/difference.log
 
-$(c1_eco)/patch.tcl: $(c1_eco)/difference.json $(ROOT)/scripts/spare_patch.py
-	python3 $(ROOT)/scripts/spare_patch.py $< --decode $(C1_DECODE) --tcl $@.new
+$(eval $(call stage_key,$(c1_eco)/patch.tcl,$(c1_eco)/difference.json $(ROOT)/scripts/spare_patch.py,C1_DECODE))
+$(c1_eco)/patch.tcl:
+	python3 $(ROOT)/scripts/spare_patch.py $(c1_eco)/difference.json --decode $(C1_DECODE) --tcl $@.new
 	mv $@.new $@
 
 # C0's routed top, copied so that a rebuild of C0 changes neither the ECO nor the start
 # that its frozen check compares with
-$(c1_eco_start)/6_final.odb: $(lfe_top_c0_eco_results)/6_final.odb
+$(eval $(call stage_key,$(c1_eco_start)/6_final.odb,$(addprefix $(lfe_top_c0_eco_results)/6_final.,odb def spef v sdc)))
+$(c1_eco_start)/6_final.odb:
 	mkdir -p $(@D)
 	cp $(addprefix $(lfe_top_c0_eco_results)/6_final.,def spef v sdc) $(@D)/
-	cp $< $@
+	cp $(lfe_top_c0_eco_results)/6_final.odb $@
 
-$(c1_eco_results)/6_final.odb: $(c1_eco_start)/6_final.odb $(c1_eco)/patch.tcl $(ROOT)/flow/eco/c1.tcl \
-                               $(ROOT)/constraints/lfe_top_c1.sdc $(ROOT)/flow/lfe_top_c1/config.mk
+$(eval $(call stage_key,$(c1_eco_results)/6_final.odb,$(addprefix $(c1_eco_start)/6_final.,odb sdc) $(c1_eco)/patch.tcl \
+  $(ROOT)/flow/eco/c1.tcl $(ROOT)/constraints/lfe_top_c1.sdc $(ROOT)/flow/lfe_top_c1/config.mk $(lfe_top_c0_1_synth) \
+  $(lfe_top_c0_stage_views)))
+$(c1_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(c1_eco_logs) $(c1_eco_reports)
-	ECO_START=$< ECO_PLAN=$(c1_eco)/patch.tcl ECO_SDC=$(ROOT)/constraints/lfe_top_c1.sdc \
+	ECO_START=$(c1_eco_start)/6_final.odb ECO_PLAN=$(c1_eco)/patch.tcl ECO_SDC=$(ROOT)/constraints/lfe_top_c1.sdc \
 	  $(c1_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/c1.tcl" \
 	  > $(c1_eco_logs)/6_eco.log 2>&1 || (tail -30 $(c1_eco_logs)/6_eco.log; rm -f $@; false)
 	cp $(c1_eco_start)/6_final.sdc $(@D)/6_final.sdc
 	@grep '^eco c1' $(c1_eco_logs)/6_eco.log
 
-$(c1_eco_results)/6_final.gds: $(c1_eco_results)/6_final.odb
+$(eval $(call stage_key,$(c1_eco_results)/6_final.gds,$(c1_eco_results)/6_final.def $(lfe_stage_c0_results)/6_final.gds \
+  $(lfe_stage_c0_views)/lfe_stage.lef))
+$(c1_eco_results)/6_final.gds:
 	$(c1_eco_flow) do-gds > $(c1_eco_logs)/6_gds.log 2>&1 || (tail -20 $(c1_eco_logs)/6_gds.log; false)
 	test -s $@
 
