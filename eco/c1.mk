@@ -3,6 +3,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 endif
 
 SIGNOFF ?= signoff
+include $(ROOT)/flow/keys.mk
 
 c1_home = $(ROOT)/build/lfe_top_c1
 c1_src = $(c1_home)/src
@@ -28,10 +29,12 @@ endef
 
 .PHONY: c1-sources c1-bench-bad
 
-# RTL and bench of C1
+# RTL and bench of C1, copied again only when a patch or a source changed; the key lies
+# outside the copy, which the recipe replaces
 c1-sources: $(c1_src)/.patched
 
-$(c1_src)/.patched: $(c1_rtl_patch) $(c1_tb_patch) $(c1_inputs)
+$(eval $(call stage_key_file,$(c1_home)/src.key,$(c1_rtl_patch) $(c1_tb_patch) $(c1_inputs),,,$(c1_src)/.patched))
+$(c1_src)/.patched: $(c1_home)/src.key
 	$(call c1_copy,$(c1_src),$(c1_rtl_patch) $(c1_tb_patch))
 
 # C1's bench on C0's RTL
