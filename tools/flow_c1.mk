@@ -67,6 +67,12 @@ $(c1_eco_results)/6_final.gds:
 	$(c1_eco_flow) do-gds > $(c1_eco_logs)/6_gds.log 2>&1 || (tail -20 $(c1_eco_logs)/6_gds.log; false)
 	test -s $@
 
+# C1's hand-off views come from its metal-only ECO, on the partition's C0 views, which C1
+# shares (tools/handoff.mk)
+$(eval $(call handoff_views,lfe_top,c1,$$(c1_eco_flow),$(c1_eco_results)/6_final.odb,$(c1_eco_results)/6_final.gds,\
+  $(ROOT)/constraints/lfe_top_c1.sdc,$(lfe_stage_c0_views)/lfe_stage_typical.lib,\
+  $(ROOT)/flow/lfe_top_c1/config.mk $(lfe_top_c0_1_synth) $(lfe_top_c0_stage_views),lfe_stage_c0-views lfe_top_c1-eco))
+
 .PHONY: lfe_top_c1-eco c1-build c1-difference
 c1-difference: $(c1_eco)/patch.tcl
 
