@@ -16,12 +16,12 @@ define handoff_views
 $(call stage_key,$(handoff_root)/$(1)_$(2).sha256,$(4) $(5) $(6) $(7) $(8) $(ROOT)/flow/scripts/handoff.tcl)
 $(handoff_root)/$(1)_$(2).sha256:
 	rm -f $$@ && rm -rf $(handoff_root)/$(1)_$(2) && mkdir -p $(handoff_root)/$(1)_$(2)
-	cp $(4) $(handoff_root)/$(1)_$(2)/$(1).odb
-	cp $(5) $(handoff_root)/$(1)_$(2)/$(1).gds
+	cp $(strip $(4)) $(handoff_root)/$(1)_$(2)/$(1).odb
+	cp $(strip $(5)) $(handoff_root)/$(1)_$(2)/$(1).gds
 	for step in slow:func slow:shift typical:func fast:func; do \
 	  corner=$$$${step%%:*}; mode=$$$${step##*:}; \
 	  HANDOFF_CORNER=$$$$corner HANDOFF_MODE=$$$$mode HANDOFF_NAME=$(1) HANDOFF_DIR=$(handoff_root)/$(1)_$(2) \
-	    HANDOFF_DB=$(4) HANDOFF_SDC=$(6) HANDOFF_TYPICAL_LIBS="$(7)" $(3) command \
+	    HANDOFF_DB=$(strip $(4)) HANDOFF_SDC=$(strip $(6)) HANDOFF_TYPICAL_LIBS="$(strip $(7))" $(3) command \
 	    OR_ARGS="-exit $(ROOT)/flow/scripts/handoff.tcl" > $(handoff_root)/$(1)_$(2)/$$$$corner.$$$$mode.log 2>&1 \
 	    || { tail -20 $(handoff_root)/$(1)_$(2)/$$$$corner.$$$$mode.log; exit 1; }; \
 	done
