@@ -130,7 +130,8 @@ proc write_dated {text} {
 
 # A dry run of make (-n, -q or -t) runs this rule but must change no key. Where the key
 # would change, its date is moved on instead, so that the dry run lists the stages after
-# it, and its old date is kept in a .dry file for the next real run to put back.
+# it, and its old date is kept in a .dry file. Any later run that finds the key unchanged
+# puts that date back.
 set flags [lindex [regexp -inline -all {\S+} "-[expr {[info exists env(MAKEFLAGS)] ? $env(MAKEFLAGS) : {}}]"] 0]
 set dry [regexp {[nqt]} $flags]
 set marker $key_file.dry
@@ -173,7 +174,7 @@ if {[file exists $key_file]} {
 }
 
 if {$text eq $old} {
-  if {!$dry && [file exists $marker]} {
+  if {[file exists $marker]} {
     exec touch -r $marker $key_file
     file delete $marker
   }
