@@ -43,32 +43,56 @@ bench:
 	$(SIGNOFF) run signoff/lfe_stage.toml --only lock,design,bench --out build/signoff/bench_lfe_stage
 	$(SIGNOFF) run signoff/lfe_top.toml --only lock,design,bench --out build/signoff/bench_lfe_top
 
+# cores of CI
+# CI shares out the cores that it may use (its CPU affinity, 15 on the build machine), so
+# that no more threads run than there are cores. The layout and proof targets, which run
+# one after another, take a fifth of them and at least two. The benches share the rest in
+# six slots, one for each bench and one free for a further revision's bench, whose proof
+# would join the layout and proof targets. On 15 cores that gives three cores to the
+# layout and proofs and two to each bench.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+ci_cpu_list := $(shell sed -n 's/^Cpus_allowed_list:[[:space:]]*//p' /proc/self/status | tr , '\n' | \
+                 awk -F- '{ for (cpu = $$1; cpu <= ($$2 == "" ? $$1 : $$2); cpu++) print cpu }')
+ci_cores := $(words $(ci_cpu_list))
+ci_layout_cores := $(shell echo $$(( $(ci_cores) / 5 > 2 ? $(ci_cores) / 5 : 2 )))
+ci_bench_cores := $(shell echo $$(( $(ci_cores) - $(ci_layout_cores) > 1 ? $(ci_cores) - $(ci_layout_cores) : 1 )))
+ci_bench_slot_cores := $(shell echo $$(( $(ci_bench_cores) / 6 > 1 ? $(ci_bench_cores) / 6 : 1 )))
+ci_bench_slots := $(shell echo $$(( $(ci_bench_cores) / $(ci_bench_slot_cores) )))
+ci_layout_cpus := $(subst $(space),$(comma),$(wordlist 1,$(ci_layout_cores),$(ci_cpu_list)))
+ci_bench_cpus := $(subst $(space),$(comma),$(wordlist $(shell echo $$(( $(ci_layout_cores) + 1 ))),$(ci_cores),$(ci_cpu_list)))
+ci_layout_settings = $(call tool_cpus,$(ci_layout_cpus),$(ci_layout_cores))
+
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-# A0, C0 and C1 side by side, each in its own folder; C0 changes the RTL under LFE_C0 and
-# C1 patches a copy of it, so their benches run with coverage and mutants too
+# A0, C0 and C1, each in its own folder; C0 changes the RTL under LFE_C0 and C1 patches a
+# copy of it, so their benches run with coverage and mutants too. A further revision's
+# bench joins this list and takes the free slot.
 CI_FUNCTION_CONFIGS = lfe_stage lfe_top lfe_stage_c0 lfe_top_c0 lfe_top_c1
 
 ci-function: build-folder c1-sources
-	pids=""; for config in $(CI_FUNCTION_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config \
-	    > build/ci_function_$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) --no-print-directory -k -j $(ci_bench_slots) $(addprefix ci-bench-,$(CI_FUNCTION_CONFIGS)); status=$$?; \
 	for config in $(CI_FUNCTION_CONFIGS); do cat build/ci_function_$$config.log; done; exit $$status
+
+# one bench with coverage and mutants in a slot of the benches' cores
+ci-bench-%: build-folder
+	taskset -c $(ci_bench_cpus) $(SIGNOFF) run signoff/$*.toml -j $(ci_bench_slot_cores) --only $(CI_FUNCTION_CHECKS) \
+	  --out build/signoff/ci_$* > build/ci_function_$*.log 2>&1
 
 ci-layout: synth-lfe_stage lfe_stage-ci lfe_stage-equiv lfe_stage-equiv-bad
 
 ci-early: ci-layout synth-lfe_top
-	$(SIGNOFF) run signoff/lfe_stage.toml --early build/lfe_stage/placed.def
-	$(SIGNOFF) run signoff/lfe_top.toml --early build/lfe_top/synth/synth.v
+	taskset -c $(ci_layout_cpus) $(SIGNOFF) run signoff/lfe_stage.toml -j $(ci_layout_cores) --early build/lfe_stage/placed.def
+	taskset -c $(ci_layout_cpus) $(SIGNOFF) run signoff/lfe_top.toml -j $(ci_layout_cores) --early build/lfe_top/synth/synth.v
 
-# speed grade HS shares A0's RTL, so CI checks what differs: its configurations, the
-# partition's bench at 909 ps, and its own partition netlist against the RTL
+# Speed grade HS shares A0's RTL, so CI checks what differs: its configurations, the
+# partition's bench at 909 ps, and its own partition netlist against the RTL. The two runs
+# share the layout cores.
 ci-hs: build-folder synth-lfe_stage_hs lfe_stage_hs-equiv-synth
-	$(SIGNOFF) run signoff/lfe_stage_hs.toml --only lock,design,bench --out build/signoff/ci_lfe_stage_hs \
-	  > build/ci_hs_lfe_stage.log 2>&1 & stage=$$!; \
-	$(SIGNOFF) run signoff/lfe_top_hs.toml --only lock,design --out build/signoff/ci_lfe_top_hs \
+	taskset -c $(ci_layout_cpus) $(SIGNOFF) run signoff/lfe_stage_hs.toml -j $(shell echo $$(( $(ci_layout_cores) - 1 ))) \
+	  --only lock,design,bench --out build/signoff/ci_lfe_stage_hs > build/ci_hs_lfe_stage.log 2>&1 & stage=$$!; \
+	taskset -c $(ci_layout_cpus) $(SIGNOFF) run signoff/lfe_top_hs.toml -j 1 --only lock,design --out build/signoff/ci_lfe_top_hs \
 	  > build/ci_hs_lfe_top.log 2>&1 & top=$$!; \
 	status=0; wait $$stage || status=1; wait $$top || status=1; \
 	cat build/ci_hs_lfe_stage.log build/ci_hs_lfe_top.log; exit $$status
@@ -88,12 +112,13 @@ ci-c1: build-folder c1-sources synth-lfe_top_c1 lfe_top_c1-equiv-synth lfe_top_c
 ci-c2: build-folder c2-sources synth-lfe_stage_c2 synth-lfe_top_c2 lfe_stage_c2-equiv-synth lfe_top_c2-equiv-synth \
        synth-lfe_top_c0 c2-top-registers
 
-# The benches of ci-function run beside the layout and proof targets, which are pinned to
-# cores of their own, so that CI takes about as long as its longest bench with mutants.
+# The benches of ci-function run beside the layout and proof targets, each part on cores
+# of its own (cores of CI, above), so that CI takes about as long as its longest bench.
 ci: tools-check build-folder c1-sources
+	@echo "ci: $(ci_cores) cores; layout and proofs on $(ci_layout_cpus); $(ci_bench_slots) bench slots of $(ci_bench_slot_cores) on $(ci_bench_cpus)"
 	$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory ci-layout ci-early ci-hs ci-c0 ci-c1 || status=1; \
+	$(MAKE) --no-print-directory ci-layout ci-early ci-hs ci-c0 ci-c1 $(ci_layout_settings) || status=1; \
 	wait $$function || { status=1; echo "ci-function failed"; }; \
 	cat build/ci_function.log; exit $$status
 
