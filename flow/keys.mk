@@ -5,7 +5,11 @@ stage_key_script := $(stage_key_root)/flow/scripts/stage_key.tcl
 # A keyed output depends on its key file alone. The key file's rule runs on every call,
 # hashes the file's prerequisites with the values of the variables named, and writes the
 # key file only when that text changes, so that a new date on an unchanged input reruns
-# nothing and a changed input reruns every output whose key lists it.
+# nothing and a changed input reruns every output whose key lists it. A rule takes a key
+# with $(eval $(call stage_key,OUTPUT,INPUTS,VALUES)) and names no prerequisites itself;
+# more inputs can be added as prerequisites of OUTPUT.key. The key is written before the
+# recipe runs, so a recipe that fails must leave its output missing or older than the key,
+# or the next call takes the output as made.
 .PHONY: stage-key-always
 stage-key-always:
 
