@@ -34,6 +34,7 @@ help:
 	@echo "make signoff-c1 C0 of both levels and C1's top rebuilt from their sources and signed off, and their own checks"
 	@echo "make signoff-c2 C2 of both levels rebuilt from the sources with what it rests on, signed off, and its own checks"
 	@echo "make handoff    the views for chip integration, both levels, revisions and grades"
+	@echo "make stage-keys-adopt   the stage keys of a complete build made without them"
 
 model:
 	$(MAKE) -C model
