@@ -47,10 +47,11 @@ bench:
 # cores of CI
 # CI shares out the cores that it may use (its CPU affinity, 15 on the build machine), so
 # that no more threads run than there are cores. The layout and proof targets, which run
-# one after another, take a fifth of them and at least two. The benches share the rest in
-# six slots, one for each bench and one free for a further revision's bench, whose proof
-# would join the layout and proof targets. On 15 cores that gives three cores to the
-# layout and proofs and two to each bench.
+# one after another, take a fifth of them and at least two. The benches take the rest in
+# slots of about three cores, and start from a queue, longest first, each as a slot comes
+# free. On 15 cores that gives three cores to the layout and proof targets and four slots
+# of three to the benches. Alone on one core each, a top's bench with coverage and mutants
+# took 48 to 51 minutes and a partition's 22.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -59,18 +60,19 @@ ci_cpu_list := $(shell sed -n 's/^Cpus_allowed_list:[[:space:]]*//p' /proc/self/
 ci_cores := $(words $(ci_cpu_list))
 ci_layout_cores := $(shell echo $$(( $(ci_cores) / 5 > 2 ? $(ci_cores) / 5 : 2 )))
 ci_bench_cores := $(shell echo $$(( $(ci_cores) - $(ci_layout_cores) > 1 ? $(ci_cores) - $(ci_layout_cores) : 1 )))
-ci_bench_slot_cores := $(shell echo $$(( $(ci_bench_cores) / 6 > 1 ? $(ci_bench_cores) / 6 : 1 )))
-ci_bench_slots := $(shell echo $$(( $(ci_bench_cores) / $(ci_bench_slot_cores) )))
+ci_bench_slots := $(shell echo $$(( ($(ci_bench_cores) + 1) / 3 > 1 ? ($(ci_bench_cores) + 1) / 3 : 1 )))
+ci_bench_slot_cores := $(shell echo $$(( $(ci_bench_cores) / $(ci_bench_slots) )))
 ci_layout_cpus := $(subst $(space),$(comma),$(wordlist 1,$(ci_layout_cores),$(ci_cpu_list)))
 ci_bench_cpus := $(subst $(space),$(comma),$(wordlist $(shell echo $$(( $(ci_layout_cores) + 1 ))),$(ci_cores),$(ci_cpu_list)))
 ci_layout_settings = $(call tool_cpus,$(ci_layout_cpus),$(ci_layout_cores))
 
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-# A0, C0 and C1, each in its own folder; C0 changes the RTL under LFE_C0 and C1 patches a
-# copy of it, so their benches run with coverage and mutants too. A further revision's
-# bench joins this list and takes the free slot.
-CI_FUNCTION_CONFIGS = lfe_stage lfe_top lfe_stage_c0 lfe_top_c0 lfe_top_c1
+# A0, C0 and C1, each in its own folder, longest first; C0 changes the RTL under LFE_C0 and
+# C1 patches a copy of it, so their benches run with coverage and mutants too. A further
+# revision's bench joins this list by its length, and its proof joins the layout and proof
+# targets, so that neither needs cores of its own.
+CI_FUNCTION_CONFIGS = lfe_top_c1 lfe_top_c0 lfe_top lfe_stage_c0 lfe_stage
 
 ci-function: build-folder c1-sources
 	$(MAKE) --no-print-directory -k -j $(ci_bench_slots) $(addprefix ci-bench-,$(CI_FUNCTION_CONFIGS)); status=$$?; \
