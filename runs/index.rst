@@ -544,6 +544,10 @@ of commit a7adf64 (221 minutes of wall time), is recorded in the release notes (
 1.3), with excerpts of its reports in ``runs/release_1_3.rst``: SIGNOFF PASS for all
 nine configurations, with every recorded figure equal.
 
+The stage keys, tried with ``make handoff`` on the release build of 1.3, and CI's share
+of cores, measured with one clean clone pinned to seven cores, are recorded in
+``runs/stage_keys.rst``.
+
 The closing runs of C0's base with spare cells and of revision C1, ``make signoff-c1``
 from clean checkouts of commits cd5d34f, 4025286, bb76674 and ef7fe1c, are recorded in
 ``runs/c1.rst``. The second gives each tie-high spare a net of its own, the third adds
