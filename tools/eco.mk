@@ -100,7 +100,7 @@ eco_run_lfe_top = ECO_START=$(lfe_top_b0_start)/6_final.def ECO_NEW_ABSTRACTS=lf
 $(lfe_top_b0_results)/6_final.odb.key: $(lfe_stage_b0_view_files)
 
 # the A0 partition views that the A0 top was timed with, for its figures
-$(lfe_top_b0_start)/6_final.odb.key: $(STAGE_LIB) $(STAGE_FAST_LIB)
+$(lfe_top_b0_start)/6_final.odb.key: $$(STAGE_LIB) $$(STAGE_FAST_LIB)
 eco_start_lfe_top = mkdir -p $(lfe_top_b0_start)/stage && cp $(STAGE_LIB) $(STAGE_FAST_LIB) $(lfe_top_b0_start)/stage/
 $(lfe_top_b0_results)/6_final.gds.key: $(lfe_stage_b0_results)/6_final.gds $(lfe_stage_b0_views)/lfe_stage.lef
 

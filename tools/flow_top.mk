@@ -61,7 +61,9 @@ $(lfe_top_own_stage_views) &:
 .PHONY: lfe_top-stage-views lfe_top-floorplan
 lfe_top-stage-views: $(STAGE_LEF) $(STAGE_LIB) $(STAGE_FAST_LIB)
 
-$(lfe_top_pnr)/stamps/1_synth: $(STAGE_LEF) $(STAGE_LIB) $(STAGE_FAST_LIB)
+# The partition's views are chosen when the top's keys are made, not when this file is read,
+# so that a call that writes them before the top's layout keys the top on them.
+$(lfe_top_pnr)/stamps/1_synth: $$(STAGE_LEF) $$(STAGE_LIB) $$(STAGE_FAST_LIB)
 
 # floorplan figures and link lengths of the placed top
 lfe_top-floorplan:
@@ -121,7 +123,7 @@ lfe_top-final-report: lfe_top-route
 	test -f $(STAGE_GDS) || (echo "lfe_top: the partition has no GDS at $(STAGE_GDS)"; false)
 	+$(lfe_top_flow) $(lfe_top_logs)/6_report.log $(lfe_top_results)/6_final.v $(lfe_top_results)/6_final.sdc
 
-$(eval $(call pnr_gds,lfe_top,$(STAGE_GDS) $(STAGE_LEF)))
+$(eval $(call pnr_gds,lfe_top,$(STAGE_GDS) $$$$(STAGE_LEF)))
 
 lfe_top-final: lfe_top-final-report $(lfe_top_results)/6_final.gds
 	$(call pnr_links,lfe_top)

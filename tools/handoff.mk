@@ -42,7 +42,7 @@ $(eval $(call handoff_views,lfe_stage,a0,$$(lfe_stage_flow),$(lfe_stage_results)
   $(ROOT)/constraints/lfe_stage.sdc,,$(lfe_stage_1_synth),lfe_stage-views))
 
 $(eval $(call handoff_views,lfe_top,a0,$$(lfe_top_flow),$(lfe_top_results)/6_final.odb,$(lfe_top_results)/6_final.gds,\
-  $(ROOT)/constraints/lfe_top.sdc,$(lfe_stage_views)/lfe_stage_typical.lib,$(lfe_top_1_synth) $(STAGE_LIB) $(STAGE_FAST_LIB),\
+  $(ROOT)/constraints/lfe_top.sdc,$(lfe_stage_views)/lfe_stage_typical.lib,$(lfe_top_1_synth) $$$$(STAGE_LIB) $$$$(STAGE_FAST_LIB),\
   lfe_top-final))
 
 # B0 views come from the ECO databases and B0's constraints; the top's from the partition's B0 views
