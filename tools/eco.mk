@@ -45,6 +45,8 @@ $$($(1)_b0_results)/6_final.odb:
 	case "$$$$last" in *"violations = 0.") echo "$(1) B0: routed without violations";; \
 	  *) echo "$(1) B0: the router's last count is not zero: $$$$last"; rm -f $$@; exit 1;; esac
 
+$(call stage_key_byproducts,$$($(1)_b0_results)/6_final.odb,$$(addprefix $$($(1)_b0_results)/6_final.,def v spef))
+
 # the GDS, merged by the flow's own step
 $(call stage_key,$$($(1)_b0_results)/6_final.gds,$$($(1)_b0_results)/6_final.def)
 $$($(1)_b0_results)/6_final.gds:

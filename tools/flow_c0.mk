@@ -201,6 +201,7 @@ lfe_top_c0_clock_eco = ECO_CLOCK_WINDOW='230 320' ECO_CLOCK_PIN_WINDOW='$(c0_sta
 $(eval $(call stage_key,$(lfe_top_c0_eco_results)/6_final.odb,$(addprefix $(lfe_top_c0_eco_start)/6_final.,odb spef sdc) \
   $(ROOT)/flow/eco/b0.tcl $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_top_c0.sdc $(lfe_top_c0_1_synth) \
   $(lfe_top_c0_stage_views),lfe_top_c0_eco_run lfe_top_c0_clock_eco))
+$(eval $(call stage_key_byproducts,$(lfe_top_c0_eco_results)/6_final.odb,$(addprefix $(lfe_top_c0_eco_results)/6_final.,def v spef)))
 $(lfe_top_c0_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(lfe_top_c0_eco_logs) $(lfe_top_c0_eco_reports)

@@ -52,6 +52,7 @@ $(c1_eco_start)/6_final.odb:
 $(eval $(call stage_key,$(c1_eco_results)/6_final.odb,$(addprefix $(c1_eco_start)/6_final.,odb sdc) $(c1_eco)/patch.tcl \
   $(ROOT)/flow/eco/c1.tcl $(ROOT)/constraints/lfe_top_c1.sdc $(ROOT)/flow/lfe_top_c1/config.mk $(lfe_top_c0_1_synth) \
   $(lfe_top_c0_stage_views)))
+$(eval $(call stage_key_byproducts,$(c1_eco_results)/6_final.odb,$(addprefix $(c1_eco_results)/6_final.,def v spef)))
 $(c1_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(c1_eco_logs) $(c1_eco_reports)

@@ -23,14 +23,17 @@ c2_stage_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW
 
 # C0's routed partition, copied so that a rebuild of C0 changes neither the ECO nor the
 # start that its frozen check compares with
-$(c2_stage_start)/6_final.odb: $(lfe_stage_c0_results)/6_final.odb
+$(eval $(call stage_key,$(c2_stage_start)/6_final.odb,$(addprefix $(lfe_stage_c0_results)/6_final.,odb def spef v sdc)))
+$(c2_stage_start)/6_final.odb:
 	mkdir -p $(@D)
 	cp $(addprefix $(lfe_stage_c0_results)/6_final.,def spef v sdc) $(@D)/
-	cp $< $@
+	cp $(lfe_stage_c0_results)/6_final.odb $@
 
 # logic patch of C2's synthesis against C0's, over the cells that the routed base still has
-$(c2_stage_eco)/patch.json: $(ROOT)/build/lfe_stage_c0/synth/synth.v $(ROOT)/build/lfe_stage_c2/synth/synth.v \
-                            $(c2_stage_start)/6_final.odb $(ROOT)/scripts/logic_patch.py $(ROOT)/scripts/netlist_difference.py
+$(eval $(call stage_key,$(c2_stage_eco)/patch.json,$(ROOT)/build/lfe_stage_c0/synth/synth.v \
+  $(ROOT)/build/lfe_stage_c2/synth/synth.v $(addprefix $(c2_stage_start)/6_final.,odb v def) $(ROOT)/scripts/logic_patch.py \
+  $(ROOT)/scripts/netlist_difference.py,c2_stage_liberty))
+$(c2_stage_eco)/patch.json:
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/logic_patch.py --old $(ROOT)/build/lfe_stage_c0/synth/synth.v \
 	  --new $(ROOT)/build/lfe_stage_c2/synth/synth.v --base $(c2_stage_start)/6_final.v --liberty $(c2_stage_liberty) \
@@ -41,34 +44,47 @@ $(c2_stage_eco)/patch.json: $(ROOT)/build/lfe_stage_c0/synth/synth.v $(ROOT)/bui
 	cat $(c2_stage_eco)/patch.log
 
 # the patch mapped onto the spare kinds, and the layout ECO's plan
-$(c2_stage_eco)/patch_mapped.v: $(c2_stage_eco)/patch.json $(ROOT)/tools/patch_map.tcl
+$(eval $(call stage_key,$(c2_stage_eco)/patch_mapped.v,$(c2_stage_eco)/patch.json $(ROOT)/tools/patch_map.tcl))
+$(c2_stage_eco)/patch_mapped.v:
 	gatesyn $(ROOT)/tools/patch_map.tcl c2_patch $(c2_stage_eco)/patch.v $@.new > $(c2_stage_eco)/patch_map.log 2>&1 \
 	  || { tail -20 $(c2_stage_eco)/patch_map.log; exit 1; }
 	mv $@.new $@
 	grep -E '^ +[0-9]+ +[0-9.]+ +(cells|[A-Z])' $(c2_stage_eco)/patch_map.log
 
-$(c2_stage_eco)/patch.tcl: $(c2_stage_eco)/patch_mapped.v $(ROOT)/scripts/spare_plan.py
-	python3 $(ROOT)/scripts/spare_plan.py $(c2_stage_eco)/patch.json $< --tcl $@.new
+$(eval $(call stage_key,$(c2_stage_eco)/patch.tcl,$(c2_stage_eco)/patch_mapped.v $(ROOT)/scripts/spare_plan.py))
+$(c2_stage_eco)/patch.tcl:
+	python3 $(ROOT)/scripts/spare_plan.py $(c2_stage_eco)/patch.json $(c2_stage_eco)/patch_mapped.v --tcl $@.new
 	mv $@.new $@
 
-$(c2_stage_results)/6_final.odb: $(c2_stage_start)/6_final.odb $(c2_stage_eco)/patch.tcl $(ROOT)/flow/eco/spare_logic.tcl \
-                                 $(ROOT)/constraints/lfe_stage_c2.sdc $(ROOT)/flow/lfe_stage_c2/config.mk
+# The spares' placement and buffering follow these settings (flow/eco/spare_logic.tcl).
+c2_stage_eco_settings = ECO_PREFIX=c2 ECO_NET_SPAN=24 ECO_SLEW_LIMIT=80 ECO_SLEW_PER_UM=2.8
+c2_stage_1_synth = $(ROOT)/flow/lfe_stage_c2/config.mk $(lfe_stage_c0_1_synth)
+c2_stage_sdc = $(ROOT)/constraints/lfe_stage_c2.sdc $(ROOT)/constraints/lfe_stage_c0.sdc
+
+$(eval $(call stage_key,$(c2_stage_results)/6_final.odb,$(addprefix $(c2_stage_start)/6_final.,odb sdc spef) \
+  $(c2_stage_eco)/patch.tcl $(ROOT)/flow/eco/spare_logic.tcl $(c2_stage_sdc) $(c2_stage_1_synth),c2_stage_eco_settings))
+$(eval $(call stage_key_byproducts,$(c2_stage_results)/6_final.odb,$(addprefix $(c2_stage_results)/6_final.,def v spef)))
+$(c2_stage_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(c2_stage_logs) $(c2_stage_reports)
-	ECO_START=$< ECO_PLAN=$(c2_stage_eco)/patch.tcl ECO_PREFIX=c2 ECO_NET_SPAN=24 ECO_SLEW_LIMIT=80 ECO_SLEW_PER_UM=2.8 \
+	ECO_START=$(c2_stage_start)/6_final.odb ECO_PLAN=$(c2_stage_eco)/patch.tcl $(c2_stage_eco_settings) \
 	  ECO_START_SPEF=$(c2_stage_start)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_stage_c2.sdc \
 	  $(c2_stage_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/spare_logic.tcl" \
 	  > $(c2_stage_logs)/6_eco.log 2>&1 || (tail -30 $(c2_stage_logs)/6_eco.log; rm -f $@; false)
 	cp $(c2_stage_start)/6_final.sdc $(@D)/6_final.sdc
 	@grep '^eco c2' $(c2_stage_logs)/6_eco.log
 
-$(c2_stage_results)/6_final.gds: $(c2_stage_results)/6_final.odb
+$(eval $(call stage_key,$(c2_stage_results)/6_final.gds,$(c2_stage_results)/6_final.def $(c2_stage_1_synth)))
+$(c2_stage_results)/6_final.gds:
+	rm -f $@
 	$(c2_stage_flow) do-gds > $(c2_stage_logs)/6_gds.log 2>&1 || (tail -20 $(c2_stage_logs)/6_gds.log; false)
 	test -s $@
 
-# abstract and timing views, one corner a session
-$(c2_stage_views)/lfe_stage_slow.lib: $(c2_stage_results)/6_final.gds $(ROOT)/flow/scripts/views.tcl \
-                                      $(ROOT)/flow/scripts/trim_abstract.py
+# abstract and timing views, one corner a session, moved in together once all are written
+c2_stage_view_files = $(addprefix $(c2_stage_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_typical.lib lfe_stage_fast.lib)
+$(eval $(call stage_key,$(c2_stage_view_files),$(c2_stage_results)/6_final.odb $(ROOT)/flow/scripts/views.tcl \
+  $(ROOT)/flow/scripts/trim_abstract.py $(c2_stage_sdc) $(c2_stage_1_synth)))
+$(c2_stage_view_files) &:
 	rm -rf $(c2_stage_views)/new && mkdir -p $(c2_stage_views)/new
 	for corner in slow typical fast; do \
 	  LFE_VIEWS=1 LFE_VIEW_CORNER=$$corner LFE_VIEW_DIR=$(c2_stage_views)/new $(c2_stage_flow) command \
@@ -76,17 +92,20 @@ $(c2_stage_views)/lfe_stage_slow.lib: $(c2_stage_results)/6_final.gds $(ROOT)/fl
 	    || { tail -20 $(c2_stage_logs)/6_9_views_$$corner.log; exit 1; }; \
 	done
 	python3 $(ROOT)/flow/scripts/trim_abstract.py $(c2_stage_views)/new/lfe_stage.lef
-	for view in lfe_stage.lef lfe_stage_typical.lib lfe_stage_fast.lib lfe_stage_slow.lib; do \
-	  test -s $(c2_stage_views)/new/$$view || { echo "lfe_stage C2: no $$view written"; exit 1; }; \
-	  cp $(c2_stage_views)/new/$$view $(c2_stage_views)/$$view; \
-	done
-	rm -rf $(c2_stage_views)/new
+	cd $(c2_stage_views)/new && for view in $(notdir $(c2_stage_view_files)); do \
+	  test -s $$view || { echo "lfe_stage C2: no $$view written"; exit 1; }; done
+	mv $(addprefix $(c2_stage_views)/new/,$(notdir $(c2_stage_view_files))) $(c2_stage_views)/
+	rmdir $(c2_stage_views)/new
 	ls -l $(c2_stage_views)
+
+# C2's partition hand-off views come from its metal-only ECO (tools/handoff.mk)
+$(eval $(call handoff_views,lfe_stage,c2,$$(c2_stage_flow),$(c2_stage_results)/6_final.odb,$(c2_stage_results)/6_final.gds,\
+  $(ROOT)/constraints/lfe_stage_c2.sdc,,$(c2_stage_1_synth) $(ROOT)/constraints/lfe_stage_c0.sdc,lfe_stage_c2-views))
 
 .PHONY: c2-stage-patch lfe_stage_c2-eco lfe_stage_c2-views
 c2-stage-patch: $(c2_stage_eco)/patch.tcl
 lfe_stage_c2-eco: $(c2_stage_results)/6_final.gds
-lfe_stage_c2-views: $(c2_stage_views)/lfe_stage_slow.lib
+lfe_stage_c2-views: lfe_stage_c2-eco $(c2_stage_view_files)
 
 # top
 c2_top         = $(ROOT)/build/lfe_top_c2
@@ -104,15 +123,17 @@ c2_top_flow    = taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f $(FLOW_H
 
 # C1's routed top, copied so that a rebuild of C1 changes neither the ECO nor the start that
 # its frozen check compares with
-$(c2_top_start)/6_final.odb: $(c1_eco_results)/6_final.odb
+$(eval $(call stage_key,$(c2_top_start)/6_final.odb,$(addprefix $(c1_eco_results)/6_final.,odb def spef v sdc)))
+$(c2_top_start)/6_final.odb:
 	mkdir -p $(@D)
 	cp $(addprefix $(c1_eco_results)/6_final.,def spef v sdc) $(@D)/
-	cp $< $@
+	cp $(c1_eco_results)/6_final.odb $@
 
 # registers whose next state C2's synthesis changes against C0's: the read-data bits that
 # REVISION sets
-$(c2_top_eco)/difference.json: $(ROOT)/build/lfe_top_c0/synth/synth.v $(ROOT)/build/lfe_top_c2/synth/synth.v \
-                               $(ROOT)/scripts/netlist_difference.py $(ROOT)/rtl/stage/lfe_stage.sv
+$(eval $(call stage_key,$(c2_top_eco)/difference.json,$(ROOT)/build/lfe_top_c0/synth/synth.v \
+  $(ROOT)/build/lfe_top_c2/synth/synth.v $(ROOT)/scripts/netlist_difference.py $(ROOT)/rtl/stage/lfe_stage.sv,C1_DECODE c1_liberty))
+$(c2_top_eco)/difference.json:
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/netlist_difference.py --old $(ROOT)/build/lfe_top_c0/synth/synth.v \
 	  --new $(ROOT)/build/lfe_top_c2/synth/synth.v --liberty $(c1_liberty) --block $(ROOT)/rtl/stage/lfe_stage.sv \
@@ -121,29 +142,44 @@ $(c2_top_eco)/difference.json: $(ROOT)/build/lfe_top_c0/synth/synth.v $(ROOT)/bu
 	mv $@.new $@
 	grep -E '^(points|compared|differs|no point)' $(c2_top_eco)/difference.log
 
-$(c2_top_eco)/registers.tcl: $(c2_top_eco)/difference.json
-	python3 $(ROOT)/scripts/revision_registers.py $< --tcl $@.new
+$(eval $(call stage_key,$(c2_top_eco)/registers.tcl,$(c2_top_eco)/difference.json $(ROOT)/scripts/revision_registers.py))
+$(c2_top_eco)/registers.tcl:
+	python3 $(ROOT)/scripts/revision_registers.py $(c2_top_eco)/difference.json --tcl $@.new
 	mv $@.new $@
 
-$(c2_top_results)/6_final.odb: $(c2_top_start)/6_final.odb $(c2_top_eco)/registers.tcl $(c1_eco)/patch.tcl \
-                               $(ROOT)/flow/eco/spare_rewire.tcl $(ROOT)/constraints/lfe_top_c2.sdc \
-                               $(ROOT)/flow/lfe_top_c2/config.mk $(c2_stage_views)/lfe_stage_slow.lib
+c2_top_1_synth = $(ROOT)/flow/lfe_top_c2/config.mk $(lfe_top_c0_1_synth)
+c2_top_sdc = $(ROOT)/constraints/lfe_top_c2.sdc $(ROOT)/constraints/lfe_top_c0.sdc
+c2_top_stage_views = $(addprefix $(c2_stage_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
+
+$(eval $(call stage_key,$(c2_top_results)/6_final.odb,$(addprefix $(c2_top_start)/6_final.,odb sdc) \
+  $(c2_top_eco)/registers.tcl $(c1_eco)/patch.tcl $(ROOT)/flow/eco/spare_rewire.tcl $(c2_top_sdc) $(c2_top_1_synth) \
+  $(c2_top_stage_views)))
+$(eval $(call stage_key_byproducts,$(c2_top_results)/6_final.odb,$(addprefix $(c2_top_results)/6_final.,def v spef)))
+$(c2_top_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(c2_top_logs) $(c2_top_reports)
-	ECO_START=$< ECO_OLD_PLAN=$(c1_eco)/patch.tcl ECO_REGISTERS=$(c2_top_eco)/registers.tcl ECO_PREFIX=c2 \
+	ECO_START=$(c2_top_start)/6_final.odb ECO_OLD_PLAN=$(c1_eco)/patch.tcl ECO_REGISTERS=$(c2_top_eco)/registers.tcl ECO_PREFIX=c2 \
 	  ECO_SDC=$(ROOT)/constraints/lfe_top_c2.sdc \
 	  $(c2_top_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/spare_rewire.tcl" \
 	  > $(c2_top_logs)/6_eco.log 2>&1 || (tail -30 $(c2_top_logs)/6_eco.log; rm -f $@; false)
 	cp $(c2_top_start)/6_final.sdc $(@D)/6_final.sdc
 	@grep '^eco c2' $(c2_top_logs)/6_eco.log
 
-$(c2_top_results)/6_final.gds: $(c2_top_results)/6_final.odb $(c2_stage_results)/6_final.gds
+$(eval $(call stage_key,$(c2_top_results)/6_final.gds,$(c2_top_results)/6_final.def $(c2_stage_results)/6_final.gds \
+  $(c2_stage_views)/lfe_stage.lef $(c2_top_1_synth)))
+$(c2_top_results)/6_final.gds:
+	rm -f $@
 	$(c2_top_flow) do-gds > $(c2_top_logs)/6_gds.log 2>&1 || (tail -20 $(c2_top_logs)/6_gds.log; false)
 	test -s $@
 
+# C2's top hand-off views come from its metal-only ECO, on the partition's C2 views
+$(eval $(call handoff_views,lfe_top,c2,$$(c2_top_flow),$(c2_top_results)/6_final.odb,$(c2_top_results)/6_final.gds,\
+  $(ROOT)/constraints/lfe_top_c2.sdc,$(c2_stage_views)/lfe_stage_typical.lib,\
+  $(c2_top_1_synth) $(ROOT)/constraints/lfe_top_c0.sdc $(c2_top_stage_views),lfe_stage_c2-views lfe_top_c2-eco))
+
 .PHONY: lfe_top_c2-eco c2-build c2-top-registers
 c2-top-registers: $(c2_top_eco)/registers.tcl
-lfe_top_c2-eco: $(c2_top_results)/6_final.gds
+lfe_top_c2-eco: lfe_stage_c2-views $(c2_top_results)/6_final.gds
 
 # everything that C2's sign-off reads beyond C0's and C1's
 c2-build: c2-sources synth-lfe_stage_c2 synth-lfe_top_c2 lfe_stage_c2-eco lfe_stage_c2-views lfe_top_c2-eco

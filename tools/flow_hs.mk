@@ -181,6 +181,7 @@ lfe_top_hs_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=
                      ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
 $(eval $(call stage_key,$(lfe_top_hs_eco_results)/6_final.odb,$(addprefix $(lfe_top_hs_eco_start)/6_final.,odb spef sdc) \
   $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_hs.sdc $(lfe_top_hs_1_synth) $(lfe_top_hs_stage_views),lfe_top_hs_eco_run))
+$(eval $(call stage_key_byproducts,$(lfe_top_hs_eco_results)/6_final.odb,$(addprefix $(lfe_top_hs_eco_results)/6_final.,def v spef)))
 $(lfe_top_hs_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(lfe_top_hs_eco_logs) $(lfe_top_hs_eco_reports)

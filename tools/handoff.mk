@@ -36,7 +36,8 @@ endef
 
 .PHONY: handoff
 handoff: handoff-lfe_stage-a0 handoff-lfe_top-a0 handoff-lfe_stage-b0 handoff-lfe_top-b0 \
-         handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0 handoff-lfe_top-c1
+         handoff-lfe_stage-hs handoff-lfe_top-hs handoff-lfe_stage-c0 handoff-lfe_top-c0 handoff-lfe_top-c1 \
+         handoff-lfe_stage-c2 handoff-lfe_top-c2
 
 $(eval $(call handoff_views,lfe_stage,a0,$$(lfe_stage_flow),$(lfe_stage_results)/6_final.odb,$(lfe_stage_results)/6_final.gds,\
   $(ROOT)/constraints/lfe_stage.sdc,,$(lfe_stage_1_synth),lfe_stage-views))
@@ -62,7 +63,8 @@ $(eval $(call handoff_views,lfe_top,hs,$$(lfe_top_hs_eco_flow),$(lfe_top_hs_eco_
   $(lfe_top_hs_1_synth) $(lfe_top_hs_stage_views),lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco))
 
 # C0 views come from the C0 layouts and constraints; the top's on the partition's C0 views.
-# C1's set is defined in tools/flow_c1.mk, which is read after this file.
+# C1's set is defined in tools/flow_c1.mk and C2's sets in tools/flow_c2.mk, which are read
+# after this file.
 $(eval $(call handoff_views,lfe_stage,c0,$$(lfe_stage_c0_flow),$(lfe_stage_c0_results)/6_final.odb,\
   $(lfe_stage_c0_results)/6_final.gds,$(ROOT)/constraints/lfe_stage_c0.sdc,,$(lfe_stage_c0_1_synth),lfe_stage_c0-views))
 
