@@ -30,7 +30,7 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make lfe_stage-place / top-place   placement of each level"
 	@echo "make ci         the checks that CI runs"
-	@echo "make signoff    A0, B0, HS and C0 of both levels and C1's top rebuilt to GDS, signed off, and the own checks"
+	@echo "make signoff    A0, B0, HS, C0 and C2 of both levels and C1's top rebuilt to GDS, signed off, and the own checks"
 	@echo "make signoff-c1 C0 of both levels and C1's top rebuilt from their sources and signed off, and their own checks"
 	@echo "make signoff-c2 C2 of both levels rebuilt from the sources with what it rests on, signed off, and its own checks"
 	@echo "make handoff    the views for chip integration, both levels, revisions and grades"
@@ -72,9 +72,9 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 # C1 patches a copy of it, so their benches run with coverage and mutants too. A further
 # revision's bench joins this list by its length, and its proof joins the layout and proof
 # targets, so that neither needs cores of its own.
-CI_FUNCTION_CONFIGS = lfe_top_c1 lfe_top_c0 lfe_top lfe_stage_c0 lfe_stage
+CI_FUNCTION_CONFIGS = lfe_top_c2 lfe_top_c1 lfe_top_c0 lfe_top lfe_stage_c2 lfe_stage_c0 lfe_stage
 
-ci-function: build-folder c1-sources
+ci-function: build-folder c1-sources c2-sources
 	$(MAKE) --no-print-directory -k -j $(ci_bench_slots) $(addprefix ci-bench-,$(CI_FUNCTION_CONFIGS)); status=$$?; \
 	for config in $(CI_FUNCTION_CONFIGS); do cat build/ci_function_$$config.log; done; exit $$status
 
@@ -117,51 +117,57 @@ ci-c2: build-folder c2-sources synth-lfe_stage_c2 synth-lfe_top_c2 lfe_stage_c2-
 
 # The benches of ci-function run beside the layout and proof targets, each part on cores
 # of its own (cores of CI, above), so that CI takes about as long as its longest bench.
-ci: tools-check build-folder c1-sources
+ci: tools-check build-folder c1-sources c2-sources
 	@echo "ci: $(ci_cores) cores; layout and proofs on $(ci_layout_cpus); $(ci_bench_slots) bench slots of $(ci_bench_slot_cores) on $(ci_bench_cpus)"
 	$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory ci-layout ci-early ci-hs ci-c0 ci-c1 $(ci_layout_settings) || status=1; \
+	$(MAKE) --no-print-directory ci-layout ci-early ci-hs ci-c0 ci-c1 ci-c2 $(ci_layout_settings) || status=1; \
 	wait $$function || { status=1; echo "ci-function failed"; }; \
 	cat build/ci_function.log; exit $$status
 
 # Every level from its sources to GDS: A0, then the B0 ECO on the A0 databases, speed
 # grade HS from the same RTL, revision C0 from the RTL with its clock gates and spare
-# cells, and the C1 ECO on C0's routed top, the sign-off of each of the nine, then the own
-# checks of every revision and grade. B0, HS and C0 with C1 are built while the A0 sign-off
-# runs, C0 on cores of its own; the sign-off runs follow one another.
+# cells, the C1 ECO on C0's routed top and the C2 ECOs on C0's routed partition and C1's
+# routed top, the sign-off of each of the eleven, then the own checks of every revision and
+# grade. B0, HS and C0 with C1 and C2 are built while the A0 sign-offs run, C0 on cores of
+# its own. The sign-off runs go two at a time from a queue, tops first, each slot pinned to
+# half of the cores with as many threads (scripts/signoff_queue.sh).
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs lfe_stage_c0 lfe_top_c0 lfe_top_c1
+SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs lfe_stage_c0 lfe_top_c0 lfe_top_c1 \
+                  lfe_stage_c2 lfe_top_c2
+SIGNOFF_QUEUE = lfe_top:a0 lfe_top_b0:b0 lfe_top_hs:hs lfe_top_c0:c0 lfe_top_c1:c0 lfe_top_c2:c2 \
+                lfe_stage:a0 lfe_stage_b0:b0 lfe_stage_hs:hs lfe_stage_c0:c0 lfe_stage_c2:c2
 C0_BUILD_CPUS ?= 0-5
+signoff_cores := $(shell nproc)
+signoff_half := $(shell echo $$(( $(signoff_cores) / 2 > 1 ? $(signoff_cores) / 2 : 1 )))
+SIGNOFF_SLOTS ?= 0-$(shell echo $$(( $(signoff_half) - 1 ))) $(signoff_half)-$(shell echo $$(( $(signoff_cores) - 1 )))
+
+# $(1) build, $(2) make goals and settings
+signoff_build = ( $(MAKE) --no-print-directory $(2) > build/$(1)_build.log 2>&1 \
+  && touch build/$(1).built || { touch build/$(1).failed; tail -30 build/$(1)_build.log; false; } )
 
 signoff: tools-check synth lfe_stage-views lfe_top-final
 	@mkdir -p build
+	rm -f $(addprefix build/,$(addsuffix .built,a0 b0 hs c0 c2) $(addsuffix .failed,a0 b0 hs c0 c2))
+	touch build/a0.built
 	status=0; \
-	$(MAKE) --no-print-directory lfe_stage-b0 lfe_top-b0 > build/b0_build.log 2>&1 & b0=$$!; \
-	$(MAKE) --no-print-directory lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco hs-timing-report > build/hs_build.log 2>&1 & hs=$$!; \
-	$(MAKE) --no-print-directory PNR_CPUS=$(C0_BUILD_CPUS) ECO_CPUS=$(C0_BUILD_CPUS) c0-build c1-build > build/c0_build.log 2>&1 & c0=$$!; \
-	for config in lfe_stage lfe_top; do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	wait $$b0 || { status=1; tail -30 build/b0_build.log; }; \
-	for config in lfe_stage_b0 lfe_top_b0; do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	wait $$hs || { status=1; tail -30 build/hs_build.log; }; \
+	$(call signoff_build,b0,lfe_stage-b0 lfe_top-b0) & b0=$$!; \
+	$(call signoff_build,hs,lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco hs-timing-report) & hs=$$!; \
+	{ $(call signoff_build,c0,PNR_CPUS=$(C0_BUILD_CPUS) ECO_CPUS=$(C0_BUILD_CPUS) c0-build c1-build) \
+	  && $(call signoff_build,c2,PNR_CPUS=$(C0_BUILD_CPUS) ECO_CPUS=$(C0_BUILD_CPUS) c2-build) \
+	  || touch build/c2.failed; } & c0=$$!; \
+	bash scripts/signoff_queue.sh build "$(SIGNOFF_SLOTS)" "$(SIGNOFF_QUEUE)" $(SIGNOFF_FLAGS) || status=1; \
+	wait $$b0 || status=1; wait $$hs || status=1; wait $$c0 || status=1; \
 	grep -E '^(a0|hs) (grade|class)' build/hs_build.log; \
-	for config in lfe_stage_hs lfe_top_hs; do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	wait $$c0 || { status=1; tail -30 build/c0_build.log; }; \
-	for config in lfe_stage_c0 lfe_top_c0 lfe_top_c1; do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff_$$config.log; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory hs-checks || status=1; \
 	$(MAKE) --no-print-directory c0-checks || status=1; \
 	$(MAKE) --no-print-directory c1-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad c0-checks-bad c1-checks-bad || status=1; \
+	$(MAKE) --no-print-directory c2-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad c0-checks-bad c1-checks-bad c2-checks-bad \
+	  || status=1; \
 	exit $$status
 
 # Revisions C0 and C1 alone, from their sources: A0's layouts, which C0 is held against,

@@ -14,10 +14,13 @@ c2_tb_patch = $(ROOT)/eco/c2_tb.patch
 
 .PHONY: c2-sources c2-bench-bad c2-release-check c2-release-bad c2-mixed-own
 
-# RTL and benches of C2 (C1's RTL and bench patches first)
+# RTL and benches of C2 (C1's RTL and bench patches first), copied again only when a patch
+# or a source changed; the key lies outside the copy, which the recipe replaces
 c2-sources: $(c2_src)/.patched
 
-$(c2_src)/.patched: $(c1_rtl_patch) $(c1_tb_patch) $(c2_rtl_patch) $(c2_tb_patch) $(c1_inputs)
+$(eval $(call stage_key_file,$(c2_home)/src.key,$(c1_rtl_patch) $(c1_tb_patch) $(c2_rtl_patch) $(c2_tb_patch) \
+  $(c1_inputs),,,$(c2_src)/.patched))
+$(c2_src)/.patched: $(c2_home)/src.key
 	$(call c1_copy,$(c2_src),$(c1_rtl_patch) $(c1_tb_patch) $(c2_rtl_patch) $(c2_tb_patch))
 
 # C2's benches on C1's RTL

@@ -37,6 +37,14 @@ $(1): $(firstword $(1)).key
 $(call stage_key_file,$(firstword $(1)).key,$(2),$(3),$(4),$(1))
 endef
 
+# Files that the recipe of output $(1) writes beside it, $(2). A rule that reads one of
+# them, such as a GDS merge from the DEF, then makes the output first, also in a clean
+# build, where those files do not exist yet.
+define stage_key_byproducts
+$(2): $(1)
+	@test -f $$@
+endef
+
 # An output that a recipe changes in place keeps a key of what it holds afterwards.
 # $(1) output
 stage_key_refresh = tclsh $(stage_key_script) -root $(stage_key_root) -output $(1) -refresh $(1).key
