@@ -1,6 +1,6 @@
 --- a/rtl/stage/requant.sv
 +++ b/rtl/stage/requant.sv
-@@ -53,10 +53,24 @@
+@@ -53,10 +53,35 @@
    logic       issue;
    logic       channel_final;
  
@@ -20,9 +20,20 @@
 -  assign release_result = issue & channel_final;
 +  assign release_result = issue & (channel == release_channel);
 +
-+  // A set may load in the cycle of the last issue of the set before, never sooner.
-+  result_read_before_load: assert property (@(posedge clk) disable iff (!rst_n)
++  // A set may load in the cycle of the last issue of the set before, never sooner. The
++  // check waits for the first reset, because a run from a random state would otherwise
++  // judge the state before it.
++`ifndef SYNTHESIS
++  bit reset_seen = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      reset_seen <= 1'b1;
++  end
++
++  result_read_before_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
 +    load |-> !active || (issue && channel_final));
++`endif
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
