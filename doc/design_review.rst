@@ -395,7 +395,9 @@ Testbench runs are named by their ``+test=`` argument.
        no compared cone, and every spare that C2 wires is part of the next state of
        ``result_pending`` or of a read-data register, which the sign-off proof compares
        with the synthesized patched RTL.
-     - sign-off equivalence of ``lfe_stage_c2`` and ``lfe_top_c2``
+     - sign-off equivalence of ``lfe_stage_c2`` and ``lfe_top_c2``; in a development run
+       it failed on ``result_pending`` with a first patch that read a net whose function
+       the layout's repairs had moved (``runs/c2.rst``)
 
 The partition area, the port budgets against registered ports and the IR-drop split
 were recomputed and needed no change.

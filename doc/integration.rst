@@ -795,13 +795,15 @@ arrivals and use no SRAM timing arc.
 Hand-off views
 --------------
 
-Each level is delivered in each revision (A0, B0, C0) and in grade HS as the views listed
-in the README under Hand-off: the routed database, the GDS, the LEF abstract, Liberty views at SS, TT and FF,
-the netlist, SPEF at each extraction corner and the SDC of each mode (``func`` and
-``shift``). The top's GDS holds the partitions' layout. The kit's SRAM macros have no
+Each level is delivered in each revision (A0, B0, C0, C1's top, C2) and in grade HS as
+these views: the routed database ``LEVEL.odb``, the GDS ``LEVEL.gds``, the LEF abstract
+``LEVEL.lef``, Liberty views at SS, TT and FF (``LEVEL_slow.lib`` and so on), the netlist
+``LEVEL.v``, SPEF at each extraction corner and the SDC of each mode (``LEVEL_func.sdc``,
+``LEVEL_shift.sdc``), with ``LEVEL_REV.sha256`` listing the checksums of a complete set. The top's GDS holds the partitions' layout. The kit's SRAM macros have no
 layout, so the GDS of both levels holds them as empty cells. The top's Liberty views time
 the block as a whole. The partition's views serve an analysis of the top with its four
 partition copies. The kit has one set of extraction rules, so the SPEF of the three
 corners hold the same parasitics.
 
-The views are built by the make target named in the README under Hand-off.
+``make handoff`` builds each set into ``build/handoff/LEVEL_REV`` and writes a set again
+only when its key changes.

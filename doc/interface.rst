@@ -332,7 +332,7 @@ For an accumulator value a (signed 32 bits), ``SCALE`` m (unsigned 16 bits), ``S
 n and ``ZERO`` z (signed 8 bits):
 
 * p = a x m, exact (48 bits signed),
-* r = p for n = 0, and otherwise r = sign(p) x floor((|p| + 2^(n-1)) / 2^n), which
+* r = p for n = 0, and otherwise r = sign(p) x floor((abs(p) + 2^(n-1)) / 2^n), which
   rounds half away from zero,
 * y = r + z, saturated to -128 .. 127.
 

@@ -562,3 +562,10 @@ Rows stage C0 to top C1k are the closing runs of C0 and C1, where setup, TNS and
 the sign-off command's worst over both modes at 10 ps of hold uncertainty, the DRC
 count is sign-off's, and the tops' overflow column stands for the incremental routing
 of their ECOs.
+
+The closing run of revision C2, ``make signoff-c2`` from a clean checkout of commit
+56dd7ac, is recorded in ``runs/c2.rst``, with its figures in ``runs/signoff.csv`` under
+``lfe_stage_c2`` and ``lfe_top_c2``. A first closing run from commit e8d3fea was stopped
+after the top's gate-level runs failed on the requantizer's assertion before reset (same
+record). The clean build with the stage keys, in which every layout equals those of
+release 1.3 and of C2's closing run, is recorded in ``runs/stage_keys.rst``.

@@ -38,6 +38,20 @@ lfe_stage_c0,setup_slack_ns,0.04123
 lfe_stage_c0,synth_cells,15176
 lfe_stage_c0,timed_endpoints,13056
 lfe_stage_c0,wire_length_um,121775
+lfe_stage_c2,bench_cycles_per_pixel,144
+lfe_stage_c2,bench_cycles_per_pixel_1x1,16
+lfe_stage_c2,cell_area_um2,2897.88
+lfe_stage_c2,core_area_um2,12101.8
+lfe_stage_c2,die_area_um2,12254.9
+lfe_stage_c2,excepted_endpoints,0
+lfe_stage_c2,exceptions,2
+lfe_stage_c2,hold_slack_ns,0.007428
+lfe_stage_c2,period_ns,1
+lfe_stage_c2,power_mw,22.4208
+lfe_stage_c2,setup_slack_ns,0.041494
+lfe_stage_c2,synth_cells,15022
+lfe_stage_c2,timed_endpoints,13056
+lfe_stage_c2,wire_length_um,122085
 lfe_stage_hs,bench_cycles_per_pixel,144
 lfe_stage_hs,cell_area_um2,2904.74
 lfe_stage_hs,core_area_um2,12101.8
@@ -107,6 +121,21 @@ lfe_top_c1,setup_slack_ns,0.05287
 lfe_top_c1,synth_cells,10349
 lfe_top_c1,timed_endpoints,16060
 lfe_top_c1,wire_length_um,272556
+lfe_top_c2,bench_cycles_per_pixel,144
+lfe_top_c2,bench_cycles_per_pixel_1x1,16
+lfe_top_c2,cell_area_um2,2876.02
+lfe_top_c2,core_area_um2,171258
+lfe_top_c2,die_area_um2,173093
+lfe_top_c2,excepted_endpoints,908
+lfe_top_c2,exceptions,10
+lfe_top_c2,hold_slack_ns,0.008201
+lfe_top_c2,max_delays_ns,1
+lfe_top_c2,period_ns,1
+lfe_top_c2,power_mw,103.038
+lfe_top_c2,setup_slack_ns,0.05287
+lfe_top_c2,synth_cells,10401
+lfe_top_c2,timed_endpoints,16060
+lfe_top_c2,wire_length_um,272565
 lfe_top_hs,bench_cycles_per_pixel,144
 lfe_top_hs,cell_area_um2,2843.1
 lfe_top_hs,core_area_um2,171258

@@ -126,3 +126,32 @@ same times ends near 17 minutes with the layout and proof targets on three cores
 was checked with ``make -n`` only. CI was not run again and never on 15 cores.
 
 Not run: ``make signoff``, a real run of a changed hook or script, and any C2 target.
+
+Clean build with the keys
+-------------------------
+
+A clean clone of commit 5624c05 with an empty build folder built every layout with the
+keys, ``make synth lfe_stage-views lfe_top-final lfe_stage-b0 lfe_top-b0
+lfe_stage_hs-views lfe_top_hs-final lfe_top_hs-eco c0-build c1-build c2-build``, in 27
+minutes of wall time, beside other work on the machine. A dry run of the same goals on an
+empty build had first stopped at the GDS merge of each ECO, whose key reads the ECO's DEF
+before anything had asked for the ECO's database; the DEF, netlist and SPEF of each ECO
+are now named as by-products of its database (``stage_key_byproducts``, commit df2b418).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step on the clean build
+     - result
+   * - every layout from the sources
+     - exit 0, 27 minutes; the final DEFs of A0, B0, HS, C0 and C1 at both levels equal
+       those of the release build of 1.3 byte for byte, and C2's those of C2's closing
+       run
+   * - the same goals again
+     - 37 s, no stage run again
+   * - ``make handoff``
+     - 10.9 minutes, the eleven hand-off sets written, no layout, ECO, GDS merge or views
+       step run
+   * - ``make handoff`` again
+     - 35 s, nothing written
