@@ -88,7 +88,10 @@ module window_seq #(
   word_info_t  flight_info;
   logic        hold_pop;
 
-  assign read_request = run & (state == READ) & ~(hold_count[1] | (hold_count[0] & in_flight));
+  // Two words held or on their way fill the holding registers, unless one leaves in this
+  // cycle: the next word is then read at once, so that it is held by the time a word of a
+  // single channel has been broadcast.
+  assign read_request = run & (state == READ) & ~((hold_count[1] | (hold_count[0] & in_flight)) & ~hold_pop);
   assign shrink_request = run & (state == SHRINK);
   assign shrink_count = {2'd0, release_count};
 

@@ -2,7 +2,6 @@ module cfg_cdc #(
   parameter bit GATED = 1'b0
 ) (
   input  logic             clk_reg,
-  input  logic             reg_rst_n,
   input  logic             start_req,
   output logic             start_ack_sync,
   output logic [15:0]      status_sync,
@@ -87,9 +86,12 @@ module cfg_cdc #(
   end
 
   // acknowledge and status into the register domain
+  // These synchronizers carry levels of the core domain, which the register reset does not
+  // clear, so they are not reset: they follow the core through a register reset, and the
+  // first request after its release reads the core's status and sees its acknowledge.
   sync_cell u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (1'b1),
     .d     (start_ack),
     .q     (start_ack_sync)
   );
@@ -97,7 +99,7 @@ module cfg_cdc #(
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_status
     sync_cell u_status_sync (
       .clk   (clk_reg),
-      .rst_n (reg_rst_n),
+      .rst_n (1'b1),
       .d     (status_core[bit_index]),
       .q     (status_sync[bit_index])
     );

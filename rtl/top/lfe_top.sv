@@ -124,7 +124,6 @@ module lfe_top (
     .GATED (GATED)
   ) u_cfg_cdc (
     .clk_reg        (clk_reg),
-    .reg_rst_n      (reg_rst_n),
     .start_req      (start_req),
     .start_ack_sync (start_ack_sync),
     .status_sync    (status_sync),
