@@ -49,7 +49,7 @@ endef
 own-checks: check-scan-lfe_stage check-scan-lfe_top check-xprop check-slvt-lfe_stage check-slvt-lfe_top \
             check-utilization check-channels check-clock-lfe_stage check-clock-lfe_top check-flat
 own-checks-bad: check-scan-bad check-xprop-bad check-slvt-bad check-utilization-bad check-channels-bad \
-                check-clock-bad check-flat-bad check-start-bad
+                check-clock-bad check-flat-bad check-reset-ports-bad check-start-bad
 
 # scan shift through every chain
 # The kit's cell models are RVT only. The copy of the netlist maps every threshold to them,
@@ -205,14 +205,27 @@ check_flat = TOP_NETLIST=$(CHECK_FLAT_TOP)/layout/final.v STAGE_NETLIST=$(CHECK_
   LIBS="$(call check_libs,$(2))" TOP_SDC=$(CHECK_FLAT_SDC) LFE_MODE=$(1) CORNER=$(2) \
   $(check_run) laypnr -no_init -threads $(CHECK_THREADS) -exit $(check_root)/scripts/flat_timing.tcl
 
-.PHONY: check-flat check-flat-bad
+# reset assertion from each reset pin through its synchronizer's clear to the ports it forces low
+check_reset_ports = TOP_NETLIST=$(CHECK_FLAT_TOP)/layout/final.v STAGE_NETLIST=$(CHECK_FLAT_STAGE)/layout/final.v \
+  TOP_SPEF=$(CHECK_FLAT_TOP)/parasitics/$(1).spef STAGE_SPEF=$(CHECK_FLAT_STAGE)/parasitics/$(1).spef \
+  LIBS="$(call check_libs,$(1))" TOP_SDC=$(CHECK_FLAT_SDC) CORNER=$(1) \
+  $(check_run) laypnr -no_init -threads $(CHECK_THREADS) -exit $(check_root)/scripts/reset_ports.tcl
+
+.PHONY: check-flat check-flat-bad check-reset-ports-bad
 check-flat:
 	@mkdir -p $(check_out)
 	@cd $(check_out); status=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF, \
 	  $(call check_flat,$(mode),$(corner)) > flat_$(mode)_$(corner).log 2>&1 || status=1; \
 	  $(call check_verdict,flat_$(mode)_$(corner).log,flat timing $(mode) $(corner)) || status=1;)) \
+	$(foreach corner,SS FF, \
+	  $(call check_reset_ports,$(corner)) > reset_ports_$(corner).log 2>&1 || status=1; \
+	  $(call check_verdict,reset_ports_$(corner).log,reset assertion to ports $(corner)) || status=1;) \
 	exit $$status
+
+check-reset-ports-bad:
+	$(call check_expect_fail,reset_ports_slow_ack,cd $(check_out) && \
+	  DAMAGE=$(check_root)/tests/cases/reset_ports_slow_ack.tcl $(call check_reset_ports,SS),reg_ack)
 
 check-flat-bad:
 	$(call check_expect_fail,flat_timing_late_stage,cd $(check_out) && \
