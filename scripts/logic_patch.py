@@ -313,8 +313,15 @@ def main():
                                       "point": list(point)})
                     rewired = True
         if not rewired:
+            # the point's own pin on the register of the base, which layout named anew
+            holders = [name for name, (cell, connections) in base.instances.items()
+                       if difference.register_key(name) == register and pin in connections
+                       and cells.get(cell, {}).get("sequential")]
+            if len(holders) != 1:
+                raise SystemExit("FAIL logic patch: %d registers of the base hold %s/%s" % (len(holders), register, pin))
+            base_net = base.instances[holders[0]][1][pin][offset]
             targets.append(new_points[point])
-            sinks.append({"kind": "d", "register": register, "pin": pin, "net_old": old_points[point],
+            sinks.append({"kind": "pin", "instance": holders[0], "pin": pin, "net_old": base_net,
                           "net_new": new_points[point], "point": list(point)})
 
     # Resubstitution: where the placed base is given, a net of the patch that has no equal

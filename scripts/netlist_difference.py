@@ -404,12 +404,14 @@ def main():
             literals.append((bit, (value >> position) & 1))
         enables = None
         terms = {}
+        decodes = []
         for assignment, old_values, new_values in rounds:
             literal_values = [assignment[("port", bit)] if polarity else ~assignment[("port", bit)] & MASK
                               for bit, polarity in literals]
             decode = MASK
             for word in literal_values:
                 decode &= word
+            decodes.append(decode)
             nets = [net for net, word in old_values.items() if not net.startswith("const")]
             fitting = set()
             for net in nets:
@@ -442,6 +444,43 @@ def main():
             source = old.driver.get(net)
             return {"net": net, "instance": source[1], "pin": source[2]} if source and source[0] == "cell" else {"net": net}
         reuse["enable"] = [driver(net) for net in sorted(enables or [])]
+
+        # With no single net, two nets of the old next-state logic may give the enable
+        # together, as where synthesis folded the register's reset into its enable.
+        if not enables:
+            cone = set()
+            frontier = [old_points[point] for point in differing]
+            for _ in range(3):
+                reached = []
+                for net in frontier:
+                    source = old.driver.get(net)
+                    if not source or source[0] != "cell":
+                        continue
+                    cell, connections = old.instances[source[1]]
+                    library = old.cells.get(cell)
+                    if library is None or library["sequential"]:
+                        continue
+                    for pin, nets in connections.items():
+                        if library["pins"].get(pin, ("", None))[0] != "input":
+                            continue
+                        for item in nets:
+                            if item not in cone and not item.startswith("const") and old.driver.get(item, ("",))[0] == "cell":
+                                cone.add(item)
+                                reached.append(item)
+                frontier = reached
+            candidates = sorted(cone)
+            pairs = None
+            for (assignment, old_values, new_values), decode in zip(rounds, decodes):
+                fitting = set()
+                for index, first in enumerate(candidates):
+                    for second in candidates[index + 1:]:
+                        word = old_values[first] & old_values[second] & decode
+                        if all(((old_values[old_points[point]] | word) ^ new_values[point]) == 0 for point in differing):
+                            fitting.add((first, second))
+                pairs = fitting if pairs is None else pairs & fitting
+            if pairs:
+                reuse["enable_pair"] = [driver(net) for net in sorted(pairs)[0]]
+                print("enable pair: %s" % reuse["enable_pair"])
         reuse["terms"] = []
         for net, masks in sorted(terms.items()):
             for mask in sorted(masks):

@@ -36,10 +36,11 @@ def main():
     for point in points:
         if point["point"][0] != "pin" or point["point"][2] != "D" or point["lanes"] != point["rises"]:
             fail("%s is not a register input that only rises" % point["point"])
-    enables = [entry for entry in difference["reuse"].get("enable", []) if "instance" in entry]
+    enables = [entry for entry in difference["reuse"].get("enable", []) if "instance" in entry][:1]
     if not enables:
-        fail("no net of the old netlist is the enable of every differing point")
-    enable = enables[0]
+        enables = difference["reuse"].get("enable_pair", [])
+        if len(enables) != 2 or not all("instance" in entry for entry in enables):
+            fail("no net or pair of nets of the old netlist is the enable of every differing point")
 
     port, value = arguments.decode.split("=")
     value = int(value, 0)
@@ -84,7 +85,8 @@ def main():
         fail("an odd number of inverted terms: %s" % inverted_terms)
     for index in range(0, len(inverted_terms), 2):
         products.append(gate("nor2", [("A", inverted_terms[index]), ("B", inverted_terms[index + 1])]))
-    products.append(("reuse", enable["instance"], enable["pin"]))
+    for enable in enables:
+        products.append(("reuse", enable["instance"], enable["pin"]))
     # one net for the whole term, so that a reused net of the old netlist gains one load
     while len(products) > 1:
         first, second = products.pop(0), products.pop(0)
