@@ -482,7 +482,8 @@ meet, are in Interfaces and registers, sections Registers and Starting a run.
 #. Release both resets and read ``STATUS`` until ``CORE_READY`` is 1.
 #. Write ``STRIP``, ``LAYER0`` to ``LAYER3`` and ``QUANT0`` to ``QUANT3``.
 #. Send one weight packet for each stage on the weight stream, with ``wgt_tdest``
-   naming the stage. ``WEIGHTS_VALID`` shows which stages hold a complete packet.
+   naming the stage, and wait until its last beat has been transferred.
+   ``WEIGHTS_VALID`` shows which stages hold a complete packet.
 #. Write ``CONTROL`` with ``START`` = 1. ``reg_ack`` returns only after the core domain
    has taken the start and locked all four weight stores, which can take longer than the
    usual 3 ``clk_reg`` cycles.

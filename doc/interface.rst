@@ -213,7 +213,9 @@ is valid in that cycle. The host may present the next request in the following c
 Only one request is outstanding at a time. Reads and writes to unused addresses
 complete normally, reads return 0 and writes have no effect.
 
-A request normally completes within 3 cycles of ``clk_reg``. A write of ``START``
+A request normally completes within 3 cycles of ``clk_reg``, counting the cycle in which
+``reg_req`` rises as the first. It is acknowledged in its second cycle, and in its third
+when it is the first request after ``rst_reg_n`` is released. A write of ``START``
 completes only after the core domain has taken the start (see Starting a run), which
 can take longer.
 
@@ -308,6 +310,10 @@ so a read can see one bit change a cycle before another.
    * - ``CORE_READY``
      - the core domain is out of reset and every stage has reported that it left reset
 
+Each status bit changes before the acknowledge of the start that changes it, so a
+``STATUS`` read presented after the ``reg_ack`` of a ``START`` shows the outcome of that
+start.
+
 Configuration
 -------------
 
@@ -378,8 +384,9 @@ Weight beats offered after ``reg_ack`` of the start belong to the next run and a
 off until this run ends. The host must therefore send every packet that a run needs
 before any packet for the next run. A packet for a locked stage at the head of the
 stream holds back the packets behind it, so a start that still waits for one of those
-is never acknowledged until a core reset. A packet whose first beat is written before the lock of its
-stage is set is completed and used by this run. Whether a packet offered during the
+is never acknowledged until a core reset. A packet whose last beat is transferred before
+the ``START`` write is presented is used by this run. A packet whose first beat is written
+before the lock of its stage is set is completed and used by this run. Whether a packet offered during the
 handshake belongs to this run or the next is free. The register port serves one request
 at a time, so the configuration registers cannot change during the handshake.
 
@@ -415,10 +422,11 @@ Requests that meet
    * - weights for a locked stage
      - held off, with the beats behind them, until the run ends
    * - status read during a core reset
-     - completes normally; from the third ``clk_reg`` cycle after the reset asserts,
-       ``CORE_READY``, ``BUSY``, ``DONE``, ``CFG_ERROR``, ``STAGE_ERROR``,
-       ``WEIGHTS_VALID`` and ``WEIGHT_LOCK`` read 0
-   * - start during a core reset, or a core reset during a start handshake
+     - completes normally; for a read first sampled at the third rising edge of ``clk_reg``
+       after the reset asserts, or later, ``CORE_READY``, ``BUSY``, ``DONE``,
+       ``CFG_ERROR``, ``STAGE_ERROR``, ``WEIGHTS_VALID`` and ``WEIGHT_LOCK`` read 0
+   * - start during a core reset, before ``CORE_READY`` reads 1 after it, or a core reset
+       during a start handshake
      - acknowledged with no effect
    * - fill, read and shrink of one buffet in one cycle
      - each is checked against the pointers of the start of the cycle; a read of a word
@@ -447,17 +455,21 @@ two clock edges.
      - seen from the other domain
    * - ``rst_core_n``
      - Aborts any run. Clears the stages, the staging memories' pointers, the weights-valid
-       bits, the locks and all status. ``pix_tready``, ``wgt_tready`` and ``feat_tvalid``
-       fall at once and stay 0 until every stage reports that it left reset, which is
-       at most 16 ``clk_core`` cycles after release.
+       bits, the locks and all status. The weight stores keep their words.
+       ``pix_tready``, ``wgt_tready`` and ``feat_tvalid`` fall at once and stay 0 until
+       every stage reports that it left reset. The ports can be 1 again at most 16
+       ``clk_core`` cycles after ``rst_core_n`` is released.
      - The register file keeps its contents. ``STATUS`` reads as in the table above. A
        start that is waiting is acknowledged with no effect.
    * - ``rst_reg_n``
      - Returns every register to its reset value. ``reg_ack`` falls at once and stays 0
        during reset. The first request is served in the first cycle after release.
+       ``STATUS`` reads the core's status from the first request after release.
      - A run in progress goes on with the configuration it copied. A start whose request
        the core has already seen still runs; whether a start cut by the reset runs is
        free, and ``BUSY`` shows it.
+
+After both resets, in either order, no run is in progress until a ``START`` is written.
 
 Stage partition ports
 ---------------------

@@ -144,6 +144,13 @@ three lane stages, the completion flag and the load (design review R20). With LA
 cycles) and the link (2 cycles) are hidden behind the lanes. A 1x1 layer of 1 to 16
 channels is requantizer-bound at 22 cycles.
 
+A lane-bound layer of one input channel takes one cycle a pixel more than its lanes,
+k^2 + 1, because every word is broadcast in a single cycle and the shrink after the
+pixel's last word issues no read. A 3x3 layer takes 10 cycles and a 5x5 layer 26. A
+layer of 9 input channels, whose second word also serves a single cycle, runs at its
+lane time (81 cycles for 3x3 and up to 16 output channels) while no fill competes for the
+buffet's banks.
+
 Revision C2 releases the result set earlier, at channel r = max(C_out - 7, w), where w
 is the set's last word start (8 for C_out above 8, else 0). The next set then arrives
 six cycles after the release, no sooner than the cycle of the last channel's issue, and
@@ -230,11 +237,12 @@ the sustained workload of four 3x3 layers of 16 to 16 channels on 64-pixel strip
 
 Stage 0 sets T_row = 8,928 cycles, and 8,928 / 62 = 144.
 
-The rule holds while ``pix_tvalid`` and ``feat_tready`` keep up and while each buffet
-lets its producer run at least one input row ahead of the window. A 5x5 layer of 9 or
-10 channels leaves only 118 words of run-ahead (capacity 640 against a span of 522), and
-a layer with Cin of 1 or 9 can lose lane cycles to full write buffers. In those cases
-T_row is a lower bound. The drain between strips is not part of the figure.
+While ``pix_tvalid`` and ``feat_tready`` keep up, T_row is exact for the sustained
+workload and for chains of 1x1 layers. For other layers it is a lower bound, because a
+short run-ahead costs cycles at row changes (a 5x5 layer of 9 or 10 channels, narrow
+rows), a layer of one input channel takes k^2 + 1 cycles a pixel, and a layer of 9 input
+channels loses a lane cycle whenever a full write buffer takes the bank of the read that
+follows its single-cycle word. The drain between strips is not part of the figure.
 
 Lanes
 ~~~~~
