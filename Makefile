@@ -130,13 +130,14 @@ ci: tools-check build-folder c1-sources c2-sources
 # cells, the C1 ECO on C0's routed top and the C2 ECOs on C0's routed partition and C1's
 # routed top, the sign-off of each of the eleven, then the own checks of every revision and
 # grade. B0, HS and C0 with C1 and C2 are built while the A0 sign-offs run, C0 on cores of
-# its own. The sign-off runs go two at a time from a queue, tops first, each slot pinned to
-# half of the cores with as many threads (scripts/signoff_queue.sh).
+# its own. The sign-off runs go two at a time from a queue, each slot pinned to half of the
+# cores with as many threads (scripts/signoff_queue.sh). The partitions go first, because a
+# top's levels, power and IR checks read its partition's finished run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIGS = lfe_stage lfe_top lfe_stage_b0 lfe_top_b0 lfe_stage_hs lfe_top_hs lfe_stage_c0 lfe_top_c0 lfe_top_c1 \
                   lfe_stage_c2 lfe_top_c2
-SIGNOFF_QUEUE = lfe_top:a0 lfe_top_b0:b0 lfe_top_hs:hs lfe_top_c0:c0 lfe_top_c1:c0 lfe_top_c2:c2 \
-                lfe_stage:a0 lfe_stage_b0:b0 lfe_stage_hs:hs lfe_stage_c0:c0 lfe_stage_c2:c2
+SIGNOFF_QUEUE = lfe_stage:a0 lfe_stage_b0:b0 lfe_stage_hs:hs lfe_stage_c0:c0 lfe_stage_c2:c2 \
+                lfe_top:a0 lfe_top_b0:b0 lfe_top_hs:hs lfe_top_c0:c0 lfe_top_c1:c0 lfe_top_c2:c2
 C0_BUILD_CPUS ?= 0-5
 signoff_cores := $(shell nproc)
 signoff_half := $(shell echo $$(( $(signoff_cores) / 2 > 1 ? $(signoff_cores) / 2 : 1 )))
