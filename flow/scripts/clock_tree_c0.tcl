@@ -87,11 +87,80 @@ proc ungated_clock_nets {clock_net} {
 # its place beside its sinks. With a buffer master given, a buffer of its own halfway
 # between the net's driver and the gate drives the wire to the gate, so that a long wire
 # does not slow the tree net and the other registers on it.
-proc hang_gates {block clock_net gates height {buffer_master ""}} {
+proc nearest_clock_net {x y height ungated clock_net} {
+  set best NULL
+  set best_distance 0
+  dict for {net net_height} $::clock_heights {
+    if {$net_height != $height || $net eq $clock_net || ![dict exists $ungated $net]} {
+      continue
+    }
+    set driver [clock_driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# A gate further than reach (um) from the nearest net of its height joins the other far
+# gates behind one buffer at their middle, fed from the nearest net a level higher. A tree
+# with a single net at the gates' height otherwise hangs every SRAM gate on it, and the
+# far gates' clock pins miss the transition limit on its long wires.
+proc hang_gates {block clock_net gates height {buffer_master ""} {reach 0} {far_master ""}} {
   set ::clock_heights [dict create]
   clock_net_height $clock_net
   set ungated [ungated_clock_nets $clock_net]
   set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  if {$reach > 0} {
+    set near {}
+    foreach gate $gates {
+      set box [$gate getBBox]
+      lassign [nearest_clock_net [$box xMin] [$box yMin] $height $ungated $clock_net] best best_distance
+      if {$best ne "NULL" && $best_distance > $reach * $dbu} {
+        lappend far $gate
+      } else {
+        lappend near $gate
+      }
+    }
+    set gates $near
+  }
+  if {[llength $far] > 0} {
+    set x 0
+    set y 0
+    foreach gate $far {
+      set box [$gate getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    lassign [nearest_clock_net $x $y [expr {$height + 1}] $ungated $clock_net] above distance
+    if {$above eq "NULL"} {
+      error "no clock net of height [expr {$height + 1}] for the far SRAM gates"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $far_master] far_gates_clock_buffer]
+    set feed [odb::dbNet_create $block far_gates_clock]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    foreach gate $far {
+      $gate setDoNotTouch 0
+      [$gate findITerm CLK] connect $feed
+      $gate setDoNotTouch 1
+    }
+    puts [format "%d far gates behind a buffer at (%.1f, %.1f) on %s, %.1f um from its driver" [llength $far] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$above getName] [expr {$distance / double($dbu)}]]
+  }
   foreach gate $gates {
     set gate_box [$gate getBBox]
     set best NULL

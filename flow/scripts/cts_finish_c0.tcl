@@ -11,7 +11,7 @@ set gates {}
 foreach name $::sram_gate_names {
   lappend gates [$block findInst $name]
 }
-hang_gates $block $clock_net $gates 4
+hang_gates $block $clock_net $gates 4 "" 60 BUFx6f_ASAP7_75t_SL
 global_connect
 
 # constraints after the tree
