@@ -91,10 +91,15 @@ def main():
     while len(products) > 1:
         first, second = products.pop(0), products.pop(0)
         products.append(gate("ao22", [("A1", first), ("A2", second), ("B1", ("tie", "lo")), ("B2", ("tie", "lo"))]))
+    # An AO22 spare is too weak for the wire to more than two registers' gates, so the term
+    # reaches them through a spare buffer.
+    term = products[0]
+    if len(points) > 2:
+        term = gate("buf", [("A", term)])
     for point in points:
         register = point["point"][1]
         name = "g%d" % len(gates)
-        gates.append((name, "ao22", [("A1", ("d", register)), ("A2", ("tie", "hi")), ("B1", products[0]),
+        gates.append((name, "ao22", [("A1", ("d", register)), ("A2", ("tie", "hi")), ("B1", term),
                                      ("B2", ("tie", "hi"))], register))
 
     # reused nets behind their buffers

@@ -365,6 +365,55 @@ dict for {key places} [patch_nets] {
     set patch_sinks $moved
     puts [format "eco %s buffer: %s drives the far readers of %s, %.1f um" $prefix $buffer $driver [expr {[span $places] / $dbu}]]
 }
+
+# A net of the base that still takes on more wire than its transition allows reaches the
+# patch through the free spare buffer nearest its driver.
+set base_buffers 0
+dict for {key places} [patch_nets] {
+    if {![string match base:* $key] || [span $places] <= [dict get $base_limits $key]} {
+        continue
+    }
+    set source {}
+    foreach gate $patch_gates {
+        foreach entry [lindex $gate 2] {
+            if {"base:[join [lindex $entry 1] /]" eq $key} {
+                set source [lindex $entry 1]
+            }
+        }
+    }
+    set driver_place [center_of [base_cell [lindex $source 1]]]
+    set best ""
+    set best_distance 0
+    dict for {group data} $groups {
+        if {![dict exists $data free_buf] || [llength [dict get $data free_buf]] == 0} {
+            continue
+        }
+        set length [distance [dict get $data center] $driver_place]
+        if {$best eq "" || $length < $best_distance} {
+            set best $group
+            set best_distance $length
+        }
+    }
+    if {$best eq ""} {
+        puts "eco $prefix buffer: none free for $key"
+        continue
+    }
+    set buffer r[incr base_buffers]
+    take $buffer buf $best
+    set patch_gates [lmap gate $patch_gates {
+        lassign $gate name kind sources
+        list $name $kind [lmap entry $sources {
+            expr {[lindex $entry 1] eq $source ? [list [lindex $entry 0] [list gate $buffer]] : $entry}
+        }]
+    }]
+    set patch_sinks [lmap sink $patch_sinks {
+        expr {[lindex $sink 1] eq $source ? [list [lindex $sink 0] [list gate $buffer]] : $sink}
+    }]
+    lappend patch_gates [list $buffer buf [list [list A $source]]]
+    puts [format "eco %s buffer: %s reads %s, %.1f um from its driver, in place of %.1f um of wire (%.1f allowed)" \
+        $prefix $buffer [join $source /] [expr {$best_distance / $dbu}] [expr {[span $places] / $dbu}] \
+        [expr {[dict get $base_limits $key] / $dbu}]]
+}
 set sink_places [dict create]
 foreach sink $patch_sinks {
     lassign $sink target source
