@@ -85,6 +85,31 @@ def support_of(netlist, cells, net):
     return found
 
 
+def proved_equal(first, first_net, second, second_net, inverted, cells, limit):
+    """Whether two nets of two netlists are equal, or complementary, in every state of their
+    joint support, by simulation of all its states; None where the support is too large."""
+    support = sorted(support_of(first, cells, first_net) | support_of(second, cells, second_net))
+    if len(support) > limit:
+        return None
+    rows = 1 << len(support)
+    mask = (1 << min(rows, difference.LANES)) - 1
+    for round_index in range(max(1, rows // difference.LANES)):
+        assignment = {}
+        for position, key in enumerate(support):
+            word = 0
+            for lane in range(difference.LANES):
+                row = (round_index * difference.LANES + lane) % rows
+                word |= ((row >> position) & 1) << lane
+            assignment[key] = word
+        first_word = difference.Simulator(first, dict(assignment)).value(first_net)
+        second_word = difference.Simulator(second, dict(assignment)).value(second_net)
+        if inverted:
+            second_word = ~second_word & difference.MASK
+        if (first_word ^ second_word) & mask:
+            return False
+    return True
+
+
 def row_chunks(word, round_index, rows):
     """The lanes of a word as rows of a table: pieces of the word with the row of their first bit."""
     if rows <= difference.LANES:
@@ -203,6 +228,8 @@ def main():
     parser.add_argument("--def", dest="layout", help="placed base: the patch may then read any net of the base near its sink")
     parser.add_argument("--support", type=int, default=12, help="most registers and ports that a resubstituted net may read")
     parser.add_argument("--width", type=int, default=3, help="most nets of the base that a table may read")
+    parser.add_argument("--prove", type=int, default=0,
+                        help="take an equal net of the base only where all states of a support of at most this many registers and ports agree")
     arguments = parser.parse_args()
 
     random.seed(arguments.seed)
@@ -229,11 +256,13 @@ def main():
     old_rounds = []
     new_rounds = []
     base_rounds = []
-    for _ in range(arguments.rounds):
+    # uniform rounds alternate with sparse and dense ones
+    for round_index in range(arguments.rounds):
         assignment = {}
-        old_rounds.append(difference.Simulator(old, assignment))
-        new_rounds.append(difference.Simulator(new, assignment))
-        base_rounds.append(difference.Simulator(base, assignment))
+        density = (0, -2, 2, -4)[round_index % 4]
+        old_rounds.append(difference.Simulator(old, assignment, density))
+        new_rounds.append(difference.Simulator(new, assignment, density))
+        base_rounds.append(difference.Simulator(base, assignment, density))
     old_words = signatures(old, old_rounds)
     new_words = signatures(new, new_rounds)
     base_words = signatures(base, base_rounds)
@@ -348,6 +377,13 @@ def main():
             return
         seen.add(net)
         entry, inverted = old_equal(net)
+        if entry is not None and net not in targets and arguments.prove and entry["kind"] == "driver" \
+                and not cells[entry["cell"]]["sequential"]:
+            proved = proved_equal(new, net, base, entry["net"], inverted, cells, arguments.prove)
+            if not proved:
+                print("equal net: %s of the new netlist and %s of the base %s" % (
+                    net, entry["net"], "differ" if proved is False else "have too large a support to prove"))
+                entry = None
         if entry is not None and net not in targets:
             sources[net] = dict(entry, inverted=inverted)
             return

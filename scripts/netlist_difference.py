@@ -231,15 +231,23 @@ def register_key(name):
 
 
 class Simulator:
-    def __init__(self, netlist, assignment):
+    # density: 0 draws each bit of a state or port at one half; -n ANDs n more random words
+    # into it (ones at 2^-(n+1)), +n ORs them (zeros at 2^-(n+1)), which reaches the states
+    # near reset, where most registers are 0, that uniform draws almost never give
+    def __init__(self, netlist, assignment, density=0):
         self.netlist = netlist
         self.assignment = assignment
+        self.density = density
         self.values = {"const0": 0, "const1": MASK}
         self.functions = {}
 
     def variable(self, key):
         if key not in self.assignment:
-            self.assignment[key] = random.getrandbits(LANES)
+            word = random.getrandbits(LANES)
+            for _ in range(abs(self.density)):
+                other = random.getrandbits(LANES)
+                word = word & other if self.density < 0 else word | other
+            self.assignment[key] = word
         return self.assignment[key]
 
     def value(self, net):
@@ -468,19 +476,34 @@ def main():
                                 cone.add(item)
                                 reached.append(item)
                 frontier = reached
-            candidates = sorted(cone)
+            # A net of the pair may also be read inverted, through a spare inverter, so that a
+            # lightly loaded net can stand for the heavily loaded inverse that drives the
+            # registers. Of the pairs that fit, the one whose busier net has the fewest loads
+            # is taken.
+            candidates = [(net, polarity) for net in sorted(cone) for polarity in (True, False)]
+            def value(values, candidate):
+                return values[candidate[0]] if candidate[1] else ~values[candidate[0]] & MASK
             pairs = None
             for (assignment, old_values, new_values), decode in zip(rounds, decodes):
                 fitting = set()
                 for index, first in enumerate(candidates):
                     for second in candidates[index + 1:]:
-                        word = old_values[first] & old_values[second] & decode
+                        if first[0] == second[0]:
+                            continue
+                        word = value(old_values, first) & value(old_values, second) & decode
                         if all(((old_values[old_points[point]] | word) ^ new_values[point]) == 0 for point in differing):
                             fitting.add((first, second))
                 pairs = fitting if pairs is None else pairs & fitting
             if pairs:
-                reuse["enable_pair"] = [driver(net) for net in sorted(pairs)[0]]
-                print("enable pair: %s" % reuse["enable_pair"])
+                def busiest(pair):
+                    return (max(len(old.loads.get(net, [])) for net, _ in pair), not all(polarity for _, polarity in pair), pair)
+                best = min(pairs, key=busiest)
+                reuse["enable_pair"] = []
+                for net, polarity in best:
+                    entry = driver(net)
+                    entry["inverted"] = not polarity
+                    reuse["enable_pair"].append(entry)
+                print("enable pair: %s, of %d pairs" % (reuse["enable_pair"], len(pairs)))
         reuse["terms"] = []
         for net, masks in sorted(terms.items()):
             for mask in sorted(masks):

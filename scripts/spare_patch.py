@@ -86,7 +86,10 @@ def main():
     for index in range(0, len(inverted_terms), 2):
         products.append(gate("nor2", [("A", inverted_terms[index]), ("B", inverted_terms[index + 1])]))
     for enable in enables:
-        products.append(("reuse", enable["instance"], enable["pin"]))
+        if enable.get("inverted"):
+            products.append(gate("inv0", [("A", ("driver", enable["instance"], enable["pin"]))]))
+        else:
+            products.append(("reuse", enable["instance"], enable["pin"]))
     # one net for the whole term, so that a reused net of the old netlist gains one load
     while len(products) > 1:
         first, second = products.pop(0), products.pop(0)

@@ -45,6 +45,13 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+# Sign-off reads the transition of nets that case analysis holds constant, which repair
+# passes by: ECO_FREE_PORTS lifts the constant of further ports for the ECO.
+if {[info exists ::env(ECO_FREE_PORTS)]} {
+    foreach port $::env(ECO_FREE_PORTS) {
+        unset_case_analysis [get_ports $port]
+    }
+}
 # The HB delay cells serve hold repair alone. Left free, repair_design took one as a slew
 # buffer behind a register, 60 ps slower than a BUFx2, and that path lost 30 ps of setup.
 set_dont_use $::env(DONT_USE_CELLS)

@@ -176,6 +176,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         if {$register ne ""} {
             continue
         }
+        # a buffer that reads a net of the base stays in the group nearest that net's
+        # driver, which loads the base net least
+        if {$kind eq "buf" && [lindex $sources 0 1 0] eq "driver"} {
+            if {$pass == 2} {
+                puts [format "eco c1 spare: %s (%s) stays %s at %s, beside its driver" $name $kind \
+                    [[lindex [dict get $chosen $name] 1] getName] [microns [dict get $groups [lindex [dict get $chosen $name] 0] center]]]
+            }
+            continue
+        }
         set current [lindex [dict get $chosen $name] 0]
         dict unset groups $current used $kind
         set places [connections_of $name]
