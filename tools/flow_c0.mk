@@ -193,10 +193,11 @@ $(lfe_top_c0_eco_start)/6_final.odb:
 # of the earliest and latest sinks while a clk_core sink of the block lies outside 230 to
 # 320 ps, or a partition pin outside 110 to 140 ps, less 0.5 ps, judged on the extraction
 # at SS.
-lfe_top_c0_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
-                     ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
+lfe_top_c0_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=20 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
+                     ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
+                     ECO_FREE_PORTS=scan_mode
 lfe_top_c0_clock_eco = ECO_CLOCK_WINDOW='230 320' ECO_CLOCK_PIN_WINDOW='$(c0_stage_pin_window)' ECO_CLOCK_GUARD=0.5 \
-                       ECO_CLOCK_CANDIDATES=paths ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 \
+                       ECO_CLOCK_CANDIDATES=paths ECO_CLOCK_SIZES='' ECO_CLOCK_HOLD_LOSS=1 \
                        ECO_CLOCK_SETUP_FLOOR=25
 $(eval $(call stage_key,$(lfe_top_c0_eco_results)/6_final.odb,$(addprefix $(lfe_top_c0_eco_start)/6_final.,odb spef sdc) \
   $(ROOT)/flow/eco/b0.tcl $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_top_c0.sdc $(lfe_top_c0_1_synth) \

@@ -35,7 +35,7 @@ $(eval $(call stage_key,$(c2_stage_eco)/patch.json,$(ROOT)/build/lfe_stage_c0/sy
   $(ROOT)/scripts/netlist_difference.py,c2_stage_liberty))
 $(c2_stage_eco)/patch.json:
 	mkdir -p $(@D)
-	python3 $(ROOT)/scripts/logic_patch.py --old $(ROOT)/build/lfe_stage_c0/synth/synth.v \
+	python3 $(ROOT)/scripts/logic_patch.py --prove 20 --width 0 --old $(ROOT)/build/lfe_stage_c0/synth/synth.v \
 	  --new $(ROOT)/build/lfe_stage_c2/synth/synth.v --base $(c2_stage_start)/6_final.v --liberty $(c2_stage_liberty) \
 	  --def $(c2_stage_start)/6_final.def --rounds 16 --prefix c2_patch --verilog $(c2_stage_eco)/patch.v \
 	  --json $@.new > $(c2_stage_eco)/patch.log 2>&1 \
