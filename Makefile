@@ -20,6 +20,7 @@ include eco/c1.mk
 include tools/flow_c1.mk
 include eco/c2.mk
 include tools/flow_c2.mk
+include tests/bench.mk
 
 SIGNOFF ?= signoff
 
@@ -167,8 +168,9 @@ signoff: tools-check synth lfe_stage-views lfe_top-final
 	$(MAKE) --no-print-directory c0-checks || status=1; \
 	$(MAKE) --no-print-directory c1-checks || status=1; \
 	$(MAKE) --no-print-directory c2-checks || status=1; \
+	$(MAKE) --no-print-directory bench-added || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad b0-checks-bad hs-checks-bad c0-checks-bad c1-checks-bad c2-checks-bad \
-	  || status=1; \
+	  bench-added-bad || status=1; \
 	exit $$status
 
 # Revisions C0 and C1 alone, from their sources: A0's layouts, which C0 is held against,
