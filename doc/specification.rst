@@ -381,8 +381,11 @@ Each crossing between the domains is bounded by set_max_delay of at most 1.0 ns 
 its hold check removed. The crossings are the configuration and start handshake of
 ``cfg_cdc`` and the status bits, which each pass a separate synchronizer into
 ``clk_reg``. The asynchronous paths from each reset synchronizer output to the port
-outputs that it forces low carry the same bound. No clock groups and no blanket false
-paths are used, and each exception carries its reason beside it in the constraints.
+outputs that it forces low are held to the same 1.0 ns. A path delay to those ports
+would take their output budgets off the bound, so they are timed by an own check
+through the synchronizers' clear arcs and not by the constraints. No clock groups and no
+blanket false paths are used, and each exception carries its reason beside it in the
+constraints.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each is
 synchronized in the top by ``reset_sync``, which asserts at once and releases after two

@@ -276,6 +276,40 @@ With the down link stalled, the rate is checked on the rows after the stall ends
 mutant draws of C2 did not fall on the release logic, and the survivors are those of C0
 and C1.
 
+Register-reset and single-word runs
+-----------------------------------
+
+Two runs are added to the locked benches by patches in ``tests/bench/``, which make applies
+to copies. Each runs alone through the bench check on the RTL of A0 (also that of B0 and
+HS), C0 and C2 (``make bench-added``). ``make bench-added-bad`` plants each fault again on a
+copy of the RTL with a script from ``tests/cases/`` and requires the run to fail with its
+own message. Neither run is in CI or in the sign-off benches, whose top configurations
+hold the limit of twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - checks
+   * - top ``+test=register_reset +seed=13``
+     - After a run with all four packets loaded, 16 register resets of 40 ns released at
+       phases from 0.05 to 9.95 ns after a ``clk_reg`` edge, each followed by a ``STATUS``
+       read presented in the first cycle, which must read 0x00010F02 and be acknowledged in
+       its third cycle; the same 16 during a run, which must read ``BUSY`` and
+       ``CORE_READY``; and after a register reset, which makes the configuration illegal,
+       a ``START`` written in the first, second or third cycle at four phases each, which
+       must be refused with ``CFG_ERROR`` set.
+   * - partition ``+test=single_word +seed=13``
+     - With the whole strip held in the buffet, every output pixel of 3x3 stride 1 and 2
+       and 5x5 stride 1 layers of 9 and of 1 input channel to 2 output channels is timed,
+       and each interval must equal k^2 x Cin x ceil(Cout / LANES) for 9 channels and
+       k^2 + 1 for one (Design specification, section Cycles per pixel of a stage).
+
+What these runs leave out: a register reset during a core reset, the shrinks at row
+changes, the top-level chain with a pixel stream sent ahead of the start, and release
+phases within a simulator step of an edge. One seed fixes the phase between the clocks.
+
 Coverage and mutants
 --------------------
 

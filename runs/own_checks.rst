@@ -62,6 +62,14 @@ Checks
      - each level's ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from its
        sign-off run, the stage SPEF read once for each copy
      - setup at SS and hold at FF in ``func`` and ``shift``, WNS at least 0
+   * - ``check-flat`` (``scripts/reset_ports.tcl``)
+     - reset assertion to the forced ports
+     - the top's ``layout/final.v`` and SPEF at SS and FF from its sign-off run, with the
+       timer's clear-to-output arcs enabled
+     - from each reset pin through its synchronizer's clear to ``pix_tready``,
+       ``wgt_tready``, ``feat_tvalid`` and ``reg_ack``: pin to clear and synchronizer
+       output to port each at most 1000 ps (Design specification, section Clocks, resets
+       and modes)
 
 The shift simulation maps LVT and SLVT cells to the kit's RVT models, because the kit
 has models of one threshold only and the three libraries hold the same functions. The
