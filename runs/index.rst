@@ -513,6 +513,127 @@ whose outline is recorded in Top outline.
      - 0
      - not recorded
      - 2,876.0
+   * - stage M
+     - ``lfe_stage``
+     - A0 partition from the mended RTL, mend run
+     - GDS, sign-off
+     - +85.0
+     - 0
+     - +9.7
+     - not recorded
+     - 0
+     - not recorded
+     - 2,650.3
+   * - top M
+     - ``lfe_top``
+     - A0 top from the mended RTL on stage M, mend run
+     - GDS, sign-off
+     - +95.0
+     - 0
+     - +12.4
+     - not recorded
+     - 0
+     - not recorded
+     - 2,559.7
+   * - stage B0m
+     - ``lfe_stage``
+     - B0 ECO on stage M, mend run
+     - GDS, sign-off
+     - +85.0
+     - 0
+     - +9.6
+     - incremental
+     - 0
+     - not recorded
+     - 2,681.7
+   * - top B0m
+     - ``lfe_top``
+     - B0 ECO on top M, mend run
+     - GDS, sign-off
+     - +92.6
+     - 0
+     - +7.4
+     - incremental
+     - 0
+     - not recorded
+     - 2,632.6
+   * - stage HSm
+     - ``lfe_stage``
+     - HS partition from the mended RTL, mend run
+     - GDS, sign-off
+     - +29.3
+     - 0
+     - +12.3
+     - not recorded
+     - 0
+     - not recorded
+     - 2,927.5
+   * - top HSm
+     - ``lfe_top``
+     - HS top with its closing ECO, mend run
+     - GDS, sign-off
+     - +52.8
+     - 0
+     - +7.4
+     - incremental
+     - 0
+     - not recorded
+     - 2,869.4
+   * - stage C0m
+     - ``lfe_stage``
+     - C0 partition with the far SRAM gates behind one buffer, and its clock ECO, mend run
+     - GDS, sign-off
+     - +47.8
+     - 0
+     - +9.0
+     - not recorded
+     - 0
+     - not recorded
+     - 2,890.5
+   * - top C0m
+     - ``lfe_top``
+     - C0 top with its closing ECO, scan_mode free and no clock resizing, mend run
+     - GDS, sign-off
+     - +50.1
+     - 0
+     - +7.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
+   * - top C1m
+     - ``lfe_top``
+     - revision C1 on top C0m, enable read through two spare inverters, mend run
+     - GDS, sign-off
+     - +50.1
+     - 0
+     - +7.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
+   * - stage C2m
+     - ``lfe_stage``
+     - revision C2 on stage C0m, proved patch of 15 sources, mend run
+     - GDS, sign-off
+     - +47.3
+     - 0
+     - +9.0
+     - incremental
+     - 0
+     - not recorded
+     - 2,890.5
+   * - top C2m
+     - ``lfe_top``
+     - revision C2 on top C1m, mend run
+     - GDS, sign-off
+     - +50.1
+     - 0
+     - +7.2
+     - incremental
+     - 0
+     - not recorded
+     - 2,912.5
 
 Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
 synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
@@ -569,3 +690,9 @@ The closing run of revision C2, ``make signoff-c2`` from a clean checkout of com
 after the top's gate-level runs failed on the requantizer's assertion before reset (same
 record). The clean build with the stage keys, in which every layout equals those of
 release 1.3 and of C2's closing run, is recorded in ``runs/stage_keys.rst``.
+
+The mend run, after the register-reset and single-word mends, is recorded in
+``runs/mend_run.rst``: every level laid out again from the sources of commit c7deaf5 in a
+clean clone and signed off with ``--record`` (rows stage M to top C2m, where setup, TNS and
+hold are the sign-off command's worst over both modes and the DRC count is sign-off's).
+Its figures replace the earlier ones in ``runs/signoff.csv``.
