@@ -276,6 +276,14 @@ sign-off (``make c0-checks-bad c1-checks-bad c2-checks-bad``) with the same outc
 C2's RTL ("each added run fails on its fault, on A0, C0 and C2"), after ``make
 bench-added`` had passed on all six; the two took 60 minutes beside the sign-off runs.
 
+CI
+--
+
+A clean clone of commit 3218dd6, whose build inputs are those of the run, ran ``.ci/run``
+with an empty HOME, pinned to cores 0 to 6 beside the C revisions' own checks: exit 0 in
+45 minutes (2,712 s), with the benches of all seven configurations passing their lock,
+design, bench, coverage and mutant checks on the mended RTL.
+
 What failed or went unchecked
 -----------------------------
 
