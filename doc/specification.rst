@@ -1372,8 +1372,9 @@ which brings the parent's other branches earlier, so both ends of the window can
 A move stands only while hold at FF loses at most 1 ps, setup at SS stays above 25 ps
 and no transition limit is broken. The smaller cell stays on its site, the nets at each
 changed buffer are routed again and the level is extracted before the next round. At the
-top only the buffers that drive or hang from a net on the clock paths of the span's two
-ends and of the earliest and latest partition pins are tried.
+top the ECO is given no size to try, because the smaller trunk buffers that it chose
+passed its own transition check and broke the limit at sign-off (97.7 ps against 90 ps),
+so the partition pins are not brought into their window.
 
 Checks
 ~~~~~~
