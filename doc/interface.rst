@@ -214,10 +214,10 @@ Only one request is outstanding at a time. Reads and writes to unused addresses
 complete normally, reads return 0 and writes have no effect.
 
 A request normally completes within 3 cycles of ``clk_reg``, counting the cycle in which
-``reg_req`` rises as the first. It is acknowledged in its second cycle, and in its third
-when it is the first request after ``rst_reg_n`` is released. A write of ``START``
-completes only after the core domain has taken the start (see Starting a run), which
-can take longer.
+``reg_req`` rises as the first. It is acknowledged in its second cycle, and can be in its
+third when it is presented in the first two cycles after ``rst_reg_n`` is released. A
+write of ``START`` completes only after the core domain has taken the start (see
+Starting a run), which can take longer.
 
 Registers
 ~~~~~~~~~

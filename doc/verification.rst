@@ -295,8 +295,8 @@ hold the limit of twelve runs.
    * - top ``+test=register_reset +seed=13``
      - After a run with all four packets loaded, 16 register resets of 40 ns released at
        phases from 0.05 to 9.95 ns after a ``clk_reg`` edge, each followed by a ``STATUS``
-       read presented in the first cycle, which must read 0x00010F02 and be acknowledged in
-       its third cycle; the same 16 during a run, which must read ``BUSY`` and
+       read presented in the first cycle, which must read 0x00010F02 and be acknowledged
+       within three cycles; the same 16 during a run, which must read ``BUSY`` and
        ``CORE_READY``; and after a register reset, which makes the configuration illegal,
        a ``START`` written in the first, second or third cycle at four phases each, which
        must be refused with ``CFG_ERROR`` set.
