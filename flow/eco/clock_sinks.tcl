@@ -18,6 +18,12 @@
 # ECO_CLOCK_CANDIDATES is paths, only the buffers that drive a net on the clock path of the
 # earliest or latest sink or pin are tried, and the buffers hung from those nets, since
 # a top holds too many tree buffers to try each one on every move.
+#
+# ECO_CLOCK_NAMES lists the patterns of the buffer names that may be sized (default
+# clkbuf_*, the tree builder's). With ECO_CLOCK_UPSIZE set to 1, the next one or two larger sizes of ECO_CLOCK_SIZES are
+# tried as well, for a late end that only a faster branch can mend. A larger cell is
+# placed again with every other cell locked, fillers out, so that no other cell moves,
+# and its nets are routed again as for a smaller one.
 
 # libraries of both corners
 define_corners slow fast
@@ -51,6 +57,17 @@ if {[info exists ::env(ECO_CLOCK_CANDIDATES)]} {
 }
 if {$candidates ni {all paths}} {
     error "clock eco: ECO_CLOCK_CANDIDATES is $candidates, expected all or paths"
+}
+set names {clkbuf_*}
+if {[info exists ::env(ECO_CLOCK_NAMES)]} {
+    set names $::env(ECO_CLOCK_NAMES)
+}
+set upsize 0
+if {[info exists ::env(ECO_CLOCK_UPSIZE)]} {
+    set upsize $::env(ECO_CLOCK_UPSIZE)
+}
+if {$upsize ni {0 1}} {
+    error "clock eco: ECO_CLOCK_UPSIZE is $upsize, expected 0 or 1"
 }
 set max_rounds 3
 set max_moves 8
@@ -124,7 +141,7 @@ proc span_text {span} {
 # tree buffers that the tree builder placed, in database order; with ECO_CLOCK_CANDIDATES
 # paths, only those that drive a net on the clock path of the span's pins, or hang from one
 proc tree_buffers {span} {
-    global sizes candidates
+    global sizes candidates names
     set nets {}
     if {$candidates eq "paths"} {
         foreach name [concat [lrange $span 2 3] [lrange $span 6 7]] {
@@ -158,7 +175,13 @@ proc tree_buffers {span} {
     }
     set out {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_* [$inst getName]] || [lsearch -exact $sizes [[$inst getMaster] getName]] < 0} {
+        set named 0
+        foreach pattern $names {
+            if {[string match $pattern [$inst getName]]} {
+                set named 1
+            }
+        }
+        if {!$named || [lsearch -exact $sizes [[$inst getMaster] getName]] < 0} {
             continue
         }
         if {$candidates eq "paths"} {
@@ -207,9 +230,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         foreach inst [tree_buffers [sink_span]] {
             set old [[$inst getMaster] getName]
             set index [lsearch -exact $sizes $old]
-            foreach step {1 2} {
+            set steps {1 2}
+            if {$upsize} {
+                lappend steps -1 -2
+            }
+            foreach step $steps {
                 set new [lindex $sizes [expr {$index - $step}]]
-                if {$index - $step < 0 || [width_of $new] > [width_of $old]} {
+                if {$index - $step < 0 || $index - $step >= [llength $sizes]} {
+                    continue
+                }
+                if {$step > 0 && [width_of $new] > [width_of $old]} {
                     continue
                 }
                 set held [$inst isDoNotTouch]
@@ -242,6 +272,38 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     if {$changed eq {}} {
         break
+    }
+
+    # larger cells placed again, every other cell locked
+    set grown {}
+    foreach entry [lrange $changed_total end-[expr {[llength $changed] - 1}] end] {
+        lassign $entry name old new
+        if {[width_of $new] > [width_of $old]} {
+            lappend grown [$block findInst $name]
+        }
+    }
+    if {$grown ne {}} {
+        remove_fillers
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $grown $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        foreach inst $grown {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst $grown {
+            set location [$inst getLocation]
+            puts [format "clock eco: round %d, %s placed at (%.3f, %.3f)" $round [$inst getName] \
+                [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+                [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]]
+        }
     }
 
     # the nets at each changed buffer again, then fill, extraction and the timer

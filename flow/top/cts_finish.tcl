@@ -85,6 +85,15 @@ foreach pin $::sram_clock_pins {
         [$best getName] [expr {$best_distance / double($dbu)}]]
     incr index
 }
+
+# partition clock pins
+# Each pin gets a chain of SLVT BUFx12f buffers, one every 60 um of the free way from the
+# port. The constraints are read once the chains stand, and the chains and the register
+# tree's root are padded to the clock insertion window of all clk_core sinks, 230 to
+# 320 ps at SS (specification, Clock insertion), with the partition's insertion from its
+# slow view.
+source [file join [file dirname [info script]] partition_clock.tcl]
+set stage_heads [feed_stage_pins $block $clock_net $::stage_pin_names BUFx12f_ASAP7_75t_SL 90]
 global_connect
 
 # constraints after the tree
@@ -92,6 +101,8 @@ global_connect
 set ::clock_tree_built 1
 source $::env(LFE_TOP_SDC)
 set_propagated_clock [all_clocks]
+balance_top_clock $block $clock_net $::stage_pin_names $stage_heads {230 320} \
+    [stage_view_insertion $::env(STAGE_LIB) clk_core] BUFx4_ASAP7_75t_SL {0.86 0.96}
 
 # The scan enable is left free here, so that repair sees the shift paths into SI as well
 # as the functional ones. Sign-off times each mode with its own case analysis.

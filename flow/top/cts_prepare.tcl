@@ -2,11 +2,12 @@
 # the tree deeper than the insertion target needs.
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] partition_clock.tcl]
+
 # staging SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked apart from the
 # registers around them. Their pins leave clk_core here, and cts_finish.tcl hangs them on
-# the register tree. The stages stay on clk_core, where the tree balances their insertion
-# delay from the partition's timing view against the top's registers.
+# the register tree.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 set ::sram_clock_pins {}
@@ -22,3 +23,9 @@ puts "staging SRAM clock pins taken off clk_core: [llength $::sram_clock_pins]"
 if {[llength $::sram_clock_pins] != 4} {
     error "expected 4 staging SRAM clock pins on clk_core"
 }
+
+# partition clock pins
+# They leave clk_core too, and cts_finish.tcl feeds each from the port by a chain of its
+# own (partition_clock.tcl).
+set ::stage_pin_names [stage_clock_pins_off $block $clock_net]
+puts "partition clock pins taken off clk_core: [join $::stage_pin_names {, }]"

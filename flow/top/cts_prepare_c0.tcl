@@ -1,4 +1,5 @@
 source [file join [file dirname [file dirname [info script]]] scripts clock_tree_c0.tcl]
+source [file join [file dirname [info script]] partition_clock.tcl]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
@@ -42,8 +43,7 @@ foreach inst [$block getInsts] {
 # The tree builder would balance each SRAM gate as a leaf, so that its SRAM came a gate
 # delay after the registers around it. These gates leave clk_core here, and
 # cts_finish_c0.tcl hangs them on the register tree. The register gates stay on the root,
-# where the tree builder balances their branches against the free registers and the
-# partitions, whose insertion comes from the partition's timing view.
+# where the tree builder balances their branches against the free registers.
 set ::sram_gate_names {}
 foreach gate $sram_gates {
     $gate setDoNotTouch 0
@@ -55,3 +55,9 @@ puts "staging SRAM clock gates taken off clk_core: [llength $::sram_gate_names]"
 if {[llength $::sram_gate_names] != 4} {
     error "expected 4 staging SRAM clock gates"
 }
+
+# partition clock pins
+# They leave clk_core too, and cts_finish_c0.tcl feeds each from the port by a chain of its
+# own (partition_clock.tcl).
+set ::stage_pin_names [stage_clock_pins_off $block $clock_net]
+puts "partition clock pins taken off clk_core: [join $::stage_pin_names {, }]"
