@@ -127,7 +127,7 @@ lfe_top_c0_flow += STAGE_LEF=$(lfe_stage_c0_views)/lfe_stage.lef STAGE_LIB=$(lfe
 $(lfe_top_c0_pnr)/stamps/1_synth: $(lfe_top_c0_stage_views)
 
 lfe_top_c0_4_1_cts = $(ROOT)/flow/top/cts_prepare_c0.tcl $(ROOT)/flow/top/cts_finish_c0.tcl \
-                     $(ROOT)/flow/scripts/clock_tree_c0.tcl
+                     $(ROOT)/flow/scripts/clock_tree_c0.tcl $(ROOT)/flow/top/partition_clock.tcl
 lfe_top_c0_4_1_cts_values = lfe_top_c0_cts_args
 lfe_top_c0_5_1_grt = $(ROOT)/flow/top/grt_finish.tcl
 $(eval $(call pnr_restart,lfe_top_c0,4_1_cts))
@@ -189,16 +189,19 @@ $(lfe_top_c0_eco_start)/6_final.odb:
 	cp $(addprefix $(lfe_top_c0_results)/6_final.,def spef v sdc) $(@D)/
 	cp $(lfe_top_c0_results)/6_final.odb $@
 
-# The clock ECO after it (flow/eco/clock_sinks.tcl) sizes down tree buffers on the paths
-# of the earliest and latest sinks while a clk_core sink of the block lies outside 230 to
-# 320 ps, or a partition pin outside 110 to 140 ps, less 0.5 ps, judged on the extraction
-# at SS.
+# The clock ECO after it (flow/eco/clock_sinks.tcl) sizes the buffers of the partition
+# and SRAM gate feeds and the register tree's root pads (flow/top/partition_clock.tcl), up
+# or down, on the paths of the earliest and latest sinks while a clk_core sink of the
+# block lies outside 230 to 320 ps, or a partition pin outside 110 to 140 ps, less 0.5 ps,
+# judged on the extraction at SS. The tree builder's own buffers are left as they are,
+# since its smaller trunk buffers broke the transition limit at sign-off.
 lfe_top_c0_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=20 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
                      ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 \
                      ECO_FREE_PORTS=scan_mode
 lfe_top_c0_clock_eco = ECO_CLOCK_WINDOW='230 320' ECO_CLOCK_PIN_WINDOW='$(c0_stage_pin_window)' ECO_CLOCK_GUARD=0.5 \
-                       ECO_CLOCK_CANDIDATES=paths ECO_CLOCK_SIZES='' ECO_CLOCK_HOLD_LOSS=1 \
-                       ECO_CLOCK_SETUP_FLOOR=25
+                       ECO_CLOCK_CANDIDATES=paths ECO_CLOCK_SIZES='$(lfe_stage_c0_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 \
+                       ECO_CLOCK_SETUP_FLOOR=25 ECO_CLOCK_UPSIZE=1 \
+                       ECO_CLOCK_NAMES='*_clock_feed_* *_clock_pad_* clock_root_pad_*'
 $(eval $(call stage_key,$(lfe_top_c0_eco_results)/6_final.odb,$(addprefix $(lfe_top_c0_eco_start)/6_final.,odb spef sdc) \
   $(ROOT)/flow/eco/b0.tcl $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_top_c0.sdc $(lfe_top_c0_1_synth) \
   $(lfe_top_c0_stage_views),lfe_top_c0_eco_run lfe_top_c0_clock_eco))

@@ -36,14 +36,37 @@ lfe_stage_hs-grt: lfe_stage_hs-cts
 lfe_stage_hs-route: lfe_stage_hs-grt
 	+$(lfe_stage_hs_flow) route
 
+# The clock ECO after the final report (flow/eco/clock_sinks.tcl), as C0's, sizes tree
+# buffers while a sink lies outside the partition's window of 120 to 180 ps less 0.5 ps,
+# judged on the extraction at SS. HS's tree comes about 5 ps too late at its latest
+# registers, which only faster branches mend, so larger sizes are tried too.
+lfe_stage_hs_clock_sizes = $(addsuffix _ASAP7_75t_SL,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f \
+                             BUFx16f BUFx24)
+lfe_stage_hs_clock_eco = ECO_CLOCK_WINDOW='120 180' ECO_CLOCK_GUARD=0.5 ECO_CLOCK_SIZES='$(lfe_stage_hs_clock_sizes)' \
+                         ECO_CLOCK_HOLD_LOSS=1 ECO_CLOCK_SETUP_FLOOR=25 ECO_CLOCK_UPSIZE=1
+lfe_stage_hs_6_report = $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_stage_hs.sdc
+lfe_stage_hs_6_report_values = lfe_stage_hs_clock_eco
+$(eval $(call pnr_restart,lfe_stage_hs,6_report))
+
 .PHONY: lfe_stage_hs-final-report
-lfe_stage_hs-final-report: lfe_stage_hs-route
+lfe_stage_hs-final-report: lfe_stage_hs-route $(lfe_stage_hs_pnr)/stamps/6_report
 	$(MAKE) --no-print-directory -f $(ROOT)/tools/flow.mk lfe_stage-route-clean ROUTE_LOG=$(lfe_stage_hs_logs)/5_2_route.log
 	+$(lfe_stage_hs_flow) $(lfe_stage_hs_logs)/6_report.log $(lfe_stage_hs_results)/6_final.v $(lfe_stage_hs_results)/6_final.sdc
 
+$(eval $(call stage_key,$(lfe_stage_hs_logs)/6_clock.log,$(addprefix $(lfe_stage_hs_results)/6_final.,odb def spef v) \
+  $(lfe_stage_hs_6_report),lfe_stage_hs_clock_eco))
+$(lfe_stage_hs_logs)/6_clock.log:
+	log=$@; if [ ! -f $$log ] || [ $(lfe_stage_hs_logs)/6_report.log -nt $$log ]; then : > $$log; fi; \
+	ECO_START=$(lfe_stage_hs_results)/6_final.odb ECO_SPEF=$(lfe_stage_hs_results)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/lfe_stage_hs.sdc $(lfe_stage_hs_clock_eco) \
+	  $(lfe_stage_hs_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
+	  >> $$log 2>&1 || (tail -30 $$log; rm -f $@.key; false)
+	@grep '^clock eco' $@
+	$(call stage_key_refresh,$@)
+
 $(eval $(call pnr_gds,lfe_stage_hs))
 
-lfe_stage_hs-final: lfe_stage_hs-final-report $(lfe_stage_hs_results)/6_final.gds
+lfe_stage_hs-final: lfe_stage_hs-final-report $(lfe_stage_hs_logs)/6_clock.log $(lfe_stage_hs_results)/6_final.gds
 	$(call pnr_links,lfe_stage_hs)
 
 # abstract and timing views, one corner a session, moved in together once all are written

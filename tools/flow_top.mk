@@ -100,7 +100,7 @@ lfe_top-check-bad:
 lfe_top_cts_args = -repair_clock_nets -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 lfe_top_flow += CTS_ARGS='$(lfe_top_cts_args)'
 
-lfe_top_4_1_cts = $(ROOT)/flow/top/cts_prepare.tcl $(ROOT)/flow/top/cts_finish.tcl
+lfe_top_4_1_cts = $(ROOT)/flow/top/cts_prepare.tcl $(ROOT)/flow/top/cts_finish.tcl $(ROOT)/flow/top/partition_clock.tcl
 lfe_top_4_1_cts_values = lfe_top_cts_args
 lfe_top_late_restarts = 4_1_cts
 $(foreach stage,$(lfe_top_late_restarts),$(eval $(call pnr_restart,lfe_top,$(stage))))
