@@ -216,8 +216,10 @@ proc hold_partition_clock_cells {} {
   }
 }
 
+# A net never takes its driver's name, since a netlist with a cell and a wire of one name
+# is refused by the sign-off's netlist reader.
 proc new_clock_net {block name} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   return $net
 }
