@@ -1,13 +1,12 @@
 # Partition clock feed and register tree latency of a top level, shared by the tree scripts
 # of every revision.
 #
-# The tree builder hangs the partition clock pins on the levels of the top's register tree
-# and then balances the top's registers one partition insertion behind them, so nothing
-# holds the pins or the registers to their windows: on the mend run's placement of A0 the
-# pins came 160 ps after clk_core at the earliest and the registers up to 365 ps (late,
-# with derates), against 230 to 320 ps for every clk_core sink. Here the pins leave
-# clk_core before the tree is built, and the tree builder balances the top's own
-# registers alone. Once that tree stands, each pin gets a chain of buffers of its own from
+# Left on clk_core, the partition clock pins would hang on the levels of the top's
+# register tree, and the tree builder would balance the registers one partition insertion
+# behind them, so that neither is held to its window (on A0's placement the pins at 160 ps
+# after clk_core and the registers up to 365 ps, late with derates, against 230 to 320 ps
+# for every clk_core sink). Here the pins leave clk_core before the tree is built, and
+# the tree builder balances the top's own registers alone. Once that tree stands, each pin gets a chain of buffers of its own from
 # the clk_core port, laid along the shortest way through the rows around the blocks. The
 # register tree is padded at its root while the middle of its registers' span lies before
 # the window's centre; the pins aim at that middle less the partition's mean insertion
