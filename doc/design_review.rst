@@ -329,11 +329,13 @@ Testbench runs are named by their ``+test=`` argument.
        windows, which no metal change can move.
      - serious
      - The windows are measured again on the base with spares. A clock ECO after routing
-       at each level, on extracted timing, sizes tree buffers down until every sink lies
-       in its window, and at the top every partition pin in 110 to 140 ps
-       (``flow/eco/clock_sinks.tcl``). On the layouts of the mend run the top's ECO
-       resizes nothing, and the partition pins of C0, C1 and C2 miss their window
-       (113.2 to 146.2 ps); every other window of C0 passes, and C1 and C2 keep them.
+       at each level, on extracted timing, sizes clock buffers until every sink lies in
+       its window, and at the top every partition pin in 110 to 140 ps
+       (``flow/eco/clock_sinks.tcl``): tree buffers down in the partition, and at the
+       top, where the partition pins are fed by chains of their own from the port
+       (``flow/top/partition_clock.tcl``), the chains' buffers either way. Every window
+       of C0 passes with it, and C1 and C2 keep them, since their metal changes move no
+       insertion.
      - own clock checks of ``lfe_stage_c0`` and ``lfe_top_c0`` on the base; signoff/pending
    * - M3
      - A spare flop has no clock, and joining one to the frozen tree fails the clock-tree

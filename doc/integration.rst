@@ -327,12 +327,15 @@ input, and clock transitions are limited to 90 ps.
      - M4
      - 10.0 ns, asynchronous to ``clk_core``
 
-The ``clk_core`` tree reaches the four partition clock pins first and the top's own
-registers about one partition insertion later, so that the registers on both sides of
-every link between the levels are clocked together (Design specification, section Clock
-insertion). The table gives the clock arrival from the block's clock pin at each sink.
-The figures were measured with ``make lfe_top-timing STEP=6_final`` on the A0 layout of
-the closing run (run R13 of the top) with the flow's extracted parasitics.
+The ``clk_core`` port feeds the four partition clock pins first, each by a chain of
+buffers of its own, and reaches the top's own registers about one partition insertion
+later, so that the registers on both sides of every link between the levels are clocked
+together (Design specification, section Clock insertion). The table gives the clock
+arrival from the block's clock pin at each sink, midway between the early and late
+arrival without derates. The figures were measured with ``make lfe_top-timing
+STEP=6_final`` on the A0 layout of the clock run (``runs/clock_run.rst``) with the flow's
+extracted parasitics; the row of the top's registers takes in every ``clk_core``
+register group of that report.
 
 .. list-table::
    :header-rows: 1
@@ -344,32 +347,32 @@ the closing run (run R13 of the top) with the flow's extracted parasitics.
      - FF, min / mean / max (ps)
    * - ``clk_core`` pins of the four partitions
      - 4
-     - 136.4 / 138.9 / 141.1
-     - 93.8 / 97.2 / 101.1
+     - 112.5 / 120.5 / 128.3
+     - 72.4 / 80.8 / 87.6
    * - ``clk_core`` registers of the top
      - 2,981
-     - 252.4 / 259.3 / 270.4
-     - 166.9 / 175.3 / 185.3
+     - 248.7 / 268.9 / 289.9
+     - 163.1 / 174.8 / 193.6
    * - of which pixel port registers
      - 78
-     - 264.5 / 266.6 / 267.8
-     - 181.3 / 183.3 / 185.3
+     - 272.3 / 287.9 / 289.0
+     - 178.3 / 191.9 / 193.0
    * - of which weight port registers
      - 267
-     - 252.7 / 256.3 / 258.9
-     - 171.4 / 173.4 / 177.1
+     - 258.1 / 264.9 / 267.4
+     - 169.3 / 172.5 / 174.6
    * - of which feature port registers
      - 150
-     - 256.4 / 258.7 / 260.3
-     - 177.2 / 179.0 / 180.5
+     - 254.4 / 268.3 / 271.9
+     - 170.3 / 180.6 / 183.0
    * - staging SRAM clock pins
      - 4
-     - 255.2 / 258.6 / 261.3
-     - 173.9 / 177.6 / 180.6
+     - 253.7 / 268.2 / 281.9
+     - 168.6 / 178.4 / 187.6
    * - ``clk_reg`` registers
      - 270
-     - 67.7 / 69.9 / 71.7
-     - 41.0 / 43.1 / 44.8
+     - 68.9 / 70.9 / 72.0
+     - 41.5 / 43.0 / 43.9
 
 The registers inside the partitions come after their partition's clock pin by the
 partition's own insertion, which places them close to the top's registers. B0 keeps the
@@ -380,7 +383,7 @@ Port budgets
 
 The constraints count the external delay of every port from the clock arrival at the
 register nearest the mean of the top's registers on the port's clock. With the figures
-above that is about 259 ps at SS and 175 ps at FF for ``clk_core``, and about 70 ps and
+above that is about 269 ps at SS and 175 ps at FF for ``clk_core``, and about 71 ps and
 43 ps for ``clk_reg``. The chip must clock the registers on the far side of these ports
 at that arrival, measured from the block's clock pin. Any offset from it comes out
 of the external budget at that corner, which is why the insertion delay is part of the
@@ -595,9 +598,9 @@ The Liberty views of the HS top (SS, TT and FF) carry the HS layout's arcs at th
 pins. They are written without the driving cell of the constraints, as in A0, and the
 external delays above count from the mean clock arrival at the port registers.
 
-The table gives the clock arrival from the block's clock pin in HS, measured with ``make
-lfe_top_hs-timing STEP=6_final`` on the routed HS top before its closing ECO, which keeps
-the clock tree.
+The table gives the clock arrival from the block's clock pin in HS, measured as A0's with
+``make lfe_top_hs-timing STEP=6_final`` on the routed HS top of the clock run before its
+closing ECO, which keeps the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -609,38 +612,38 @@ the clock tree.
      - FF, min / mean / max (ps)
    * - ``clk_core`` pins of the four partitions
      - 4
-     - 132.3 / 133.7 / 135.1
-     - 88.6 / 90.9 / 93.1
+     - 111.8 / 122.8 / 135.4
+     - 72.0 / 82.5 / 92.9
    * - ``clk_core`` registers of the top
      - 2,981
-     - 262.4 / 275.0 / 287.5
-     - 170.3 / 180.3 / 192.6
+     - 250.4 / 261.8 / 273.7
+     - 159.6 / 171.2 / 193.1
    * - of which pixel port registers
      - 78
-     - 270.9 / 272.9 / 274.8
-     - 183.4 / 185.3 / 187.3
+     - 267.9 / 270.0 / 271.6
+     - 185.6 / 189.2 / 190.8
    * - of which weight port registers
      - 267
-     - 270.9 / 272.8 / 274.8
-     - 175.2 / 176.8 / 179.1
+     - 258.1 / 262.1 / 263.6
+     - 162.9 / 165.6 / 167.2
    * - of which feature port registers
      - 150
-     - 274.6 / 280.3 / 282.6
-     - 179.5 / 182.5 / 183.5
+     - 254.1 / 260.3 / 264.7
+     - 163.2 / 174.7 / 178.5
    * - staging SRAM clock pins
      - 4
-     - 271.0 / 282.5 / 292.2
-     - 174.4 / 185.1 / 194.6
+     - 248.3 / 263.9 / 277.1
+     - 162.8 / 178.9 / 192.7
    * - ``clk_reg`` registers
      - 270
-     - 66.3 / 67.8 / 69.1
-     - 40.0 / 42.3 / 44.0
+     - 65.8 / 68.3 / 70.3
+     - 38.1 / 41.3 / 43.6
 
-The top's ``clk_core`` registers come about 16 ps later than in A0 at SS, because the HS
-partition's own insertion is longer (133 to 172 ps against 129 to 166 ps), and the top
-balances its registers against the partition registers. A partner of the block's stream
-ports that is clocked at A0's arrival sees those 16 ps as skew, which the HS port budgets
-leave to integration as in A0.
+Both tops aim the middle of their ``clk_core`` registers at the centre of the 230 to
+320 ps window and their partition pins at that middle less the partition's mean
+insertion, so HS's registers come within a few ps of A0's: 7 ps earlier in the mean at
+SS. A partner of the block's stream ports that is clocked at A0's arrival sees that
+difference as skew, which the HS port budgets leave to integration as in A0.
 
 The workload's power rises with the clock, from 190.7 mW in A0 to 211.2 mW in HS for the
 whole block (45.4 mW of it in each partition), at the typical corner. The static drop of
@@ -689,10 +692,10 @@ accessed only where the shifting data selects them.
 
 The Liberty views of the C0 top carry the C0 layout's arcs, written without the
 constraints' driving cell as in A0. Every ``clk_core`` sink of the block, the partition
-registers and the staging SRAMs included, is clocked between 242.4 and 317.6 ps from
-the block's clock pin at SS (A0: 234.8 to 305.8 ps), so a partner of the stream ports
-that is clocked at A0's arrival sees up to 12 ps more skew, which the port budgets leave
-to integration as in A0.
+registers and the staging SRAMs included, is clocked between 235.6 and 317.9 ps from
+the block's clock pin at SS, early to late with derates (A0: 232.5 to 310.7 ps), so a
+partner of the stream ports that is clocked at A0's arrival sees up to 7.2 ps more skew,
+which the port budgets leave to integration as in A0.
 
 The workload's power at TT falls from 190.7 mW in A0 to 103.4 mW for the whole block,
 each partition drawing 22.5 mW against A0's 41.0 mW (closing run at abdf092).

@@ -702,19 +702,24 @@ alone (clock to output, slew buffer, inverter and port buffer) takes 230 ps at S
 that count would not have met with any tree.
 
 What the insertion must do is keep both sides of every boundary together. The partition
-is hardened first, and its registers come 131 to 157 ps after its clock pin at SS (the
-clock tree path of its timing view). The top's tree reaches the four partition pins
-first and its own registers later, by about that much, so that the registers on both
-sides of each link are clocked together. If the top balanced only to the partitions'
+is hardened first, and its registers come 142 to 170 ps after its clock pin at SS (the
+clock tree path of its timing view, at the middle of the view's slew axis). The top's
+clock reaches the four partition pins first and its own registers later, by about that
+much, so that the registers on both sides of each link are clocked together. If the top balanced only to the partitions'
 clock pins, the partition registers would lag the top's link registers by the
 partition's insertion (about 75 ps at FF). Each of the 4 x 292 partition inputs would
 then need about 70 ps of hold delay in the top, about seven BUFx2 cells or 600 um2,
 which is 40% of the top's estimated cell area against the 8% limit for hold buffers.
 
 The farthest partition pins lie about 260 um of route from the ``clk_core`` port, at
-the ends of the arms, and the tree reaches them at about 125 ps at SS. Every
-``clk_core`` register of both levels is therefore aimed at 125 + 150 = 275 ps. The
-window allows 30 ps of the tree's own spread and 5% on-chip variation on each side.
+the ends of the arms. Each pin is fed by a chain of buffers of its own from the port,
+laid along the free rows, and the farthest chains reach their pins at about 125 ps at SS.
+The tree builder builds the top's register tree without the partition pins, and the tree
+is then padded at its root until the middle of its registers lies at the window's
+centre. Every ``clk_core`` register of both levels is therefore aimed at 125 + 150 =
+275 ps, and the chains are padded at their heads so that each pin lies at the registers'
+middle less the partition's mean insertion. The window allows 30 ps of the tree's own
+spread and 5% on-chip variation on each side.
 
 .. list-table::
    :header-rows: 1
@@ -1013,10 +1018,14 @@ clocked at its pin's arrival plus the partition's own insertion, so every partit
 register falls inside the common window when the pins lie between 230 ps less the
 partition's earliest insertion and 320 ps less its latest. A0's table gave the pins
 110 to 140 ps, which is that bound for a partition that spans its whole 120 to 180 ps
-window. A0's partition spans 129 to 166 ps, so its pins may lie between 101 and 154 ps,
-and the measured 136 to 141 ps meet that. For HS the bound is computed in the same way
-from the HS partition's measured insertion, and the top's own check holds the four pins
-to it.
+window. A0's partition spans 136.1 to 179.6 ps, so its pins may lie between 93.9 and
+140.4 ps, and the measured 104.8 to 137.2 ps meet that. For HS the bound is computed in
+the same way from the HS partition's measured insertion, and the top's own check holds
+the four pins to it. HS's partition is brought into its window by a clock ECO after
+routing (section Revision C0, Clock trees and windows) that may also take a tree buffer
+one or two sizes larger, since only faster branches pull in its latest registers; a
+larger cell is placed again with every other cell locked, fillers out, and its nets are
+routed again.
 
 .. list-table::
    :header-rows: 1
@@ -1355,9 +1364,11 @@ result set's gate are split in layout into copies of the same enable, each besid
 most 256 of its registers, so that no gate needs more than one buffer level below it.
 Each SRAM gate is placed beside its macro and fed from a free tree net three buffers
 above the registers' nets. At the top the register gates stay on the root, where the tree
-builder balances their branches with the free registers and the partitions, and each
+builder balances their branches with the free registers. The partition pins leave the
+tree and are fed by chains from the port, as in A0 (section Clock insertion), and each
 staging SRAM gate is fed through a buffer of its own from a net three levels above the
-registers.
+registers, or by a chain from the port where no such net lies within 200 um, padded
+until its SRAM is clocked with the registers.
 
 The tree builder balances on its own estimate, and leaves each level's sinks a few ps
 wider than its window. A clock ECO therefore follows routing at each level, the
@@ -1372,9 +1383,12 @@ which brings the parent's other branches earlier, so both ends of the window can
 A move stands only while hold at FF loses at most 1 ps, setup at SS stays above 25 ps
 and no transition limit is broken. The smaller cell stays on its site, the nets at each
 changed buffer are routed again and the level is extracted before the next round. At the
-top the ECO is given no size to try, because the smaller trunk buffers that it chose
-passed its own transition check and broke the limit at sign-off (97.7 ps against 90 ps),
-so the partition pins are not brought into their window.
+top the ECO sizes only the buffers of the partition and SRAM gate feeds and the pads at
+the register tree's root, one or two sizes either way, on the clock paths of the span's
+two ends and of the earliest and latest partition pins. It leaves the tree builder's
+buffers alone, because smaller trunk buffers passed its own transition check and broke
+the limit at sign-off (97.7 ps against 90 ps). A larger cell is placed again with every
+other cell locked, fillers out.
 
 Checks
 ~~~~~~
