@@ -89,6 +89,27 @@ foreach inst [$block getInsts] {
 }
 puts "spare groups: [llength [lsort -unique $used_groups]] used"
 
+# buffers of the partition and SRAM gate clock feeds and the register tree's root pads
+# (flow/top/partition_clock.tcl), in green
+set feeds 0
+foreach inst [$block getInsts] {
+    if {![regexp {_clock_feed_[0-9]+$|_clock_pad_[0-9]+$|^clock_root_pad_[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    incr feeds
+    set box [$inst getBBox]
+    set cx [expr {int([$box xMin] / $dbu)}]
+    set cy [expr {int([$box yMin] / $dbu)}]
+    for {set y [expr {$cy - 2}]} {$y <= $cy + 2} {incr y} {
+        for {set x [expr {$cx - 2}]} {$x <= $cx + 2} {incr x} {
+            if {$x >= 0 && $y >= 0 && $x < $width && $y < $height} {
+                dict set marks [expr {$y * $width + $x}] 2
+            }
+        }
+    }
+}
+puts "clock feed buffers and pads: $feeds"
+
 # colours
 set background [binary format c3 {0 0 0}]
 set core [binary format c3 {40 40 48}]
@@ -101,7 +122,7 @@ for {set y [expr {$height - 1}]} {$y >= 0} {incr y -1} {
         set index [expr {$y * $width + $x}]
         set area [lindex $fill $index]
         if {[dict exists $marks $index]} {
-            append line [binary format c3 [expr {[dict get $marks $index] ? {255 0 255} : {0 220 220}}]]
+            append line [binary format c3 [lindex {{0 220 220} {255 0 255} {0 255 0}} [dict get $marks $index]]]
         } elseif {$area > 0.0} {
             set level [expr {min(1.0, 0.35 + $area / 0.6)}]
             append line [binary format c3 [list [expr {int(255 * $level)}] [expr {int(200 * $level)}] 0]]
