@@ -718,8 +718,13 @@ The tree builder builds the top's register tree without the partition pins, and 
 is then padded at its root until the middle of its registers lies at the window's
 centre. Every ``clk_core`` register of both levels is therefore aimed at 125 + 150 =
 275 ps, and the chains are padded at their heads so that each pin lies at the registers'
-middle less the partition's mean insertion. The window allows 30 ps of the tree's own
-spread and 5% on-chip variation on each side.
+middle less the partition's mean insertion. Each staging SRAM is clocked with the
+registers around it, through a buffer of its own fed from a tree net three levels above
+the registers, beside the SRAM or, where that net's driver lies more than 120 um away
+(the pixel SRAMs at the end of the upper arm), halfway to it. In HS a clock ECO after the
+top's closing ECO sizes the feed buffers and pads either way while a sink or a pin lies
+outside its window, as at C0's top. The window allows 30 ps of the tree's own spread and
+5% on-chip variation on each side.
 
 .. list-table::
    :header-rows: 1

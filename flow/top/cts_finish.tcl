@@ -45,8 +45,12 @@ height_of $clock_net
 # three levels above the registers, so that it is clocked with the registers around it.
 # Hung on a tree net directly, the SRAM's pin and its wire of up to 85 um slowed that
 # net to a 360 ps slew and made its registers the latest of the tree. Fed two levels
-# above the registers, the SRAMs came 25 ps after them.
+# above the registers, the SRAMs came 25 ps after them. Where that net's driver is more
+# than 120 um away, a BUFx12f halfway along takes the wire's second half off the tree net,
+# as C0's SRAM gates do: at 162 and 199 um from HS's pixel SRAMs, a buffer at the SRAM read
+# 97 and 101 ps at its input at sign-off, against the 90 ps limit.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set far_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set index 0
 foreach pin $::sram_clock_pins {
     lassign $pin inst_name pin_name
@@ -72,17 +76,24 @@ foreach pin $::sram_clock_pins {
     if {$best eq "NULL"} {
         error "no clock net three levels above the registers for $inst_name"
     }
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set far [expr {$best_distance > 120 * $dbu}]
+    set buffer [odb::dbInst_create $block [expr {$far ? $far_master : $buffer_master}] "sram_clock_buffer_$index"]
     set leaf [odb::dbNet_create $block "sram_clock_$index"]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    if {$far} {
+        set driver_box [[[driver_of $best] getInst] getBBox]
+        $buffer setLocation [expr {([$driver_box xMin] + [$pin_box xMin]) / 2}] \
+            [expr {([$driver_box yMin] + [$pin_box yMin]) / 2}]
+    } else {
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    }
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
-    puts [format "%s/%s on its own buffer from %s, %.1f um from that net's driver" $inst_name $pin_name \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "%s/%s on its own buffer from %s, %.1f um from that net's driver%s" $inst_name $pin_name \
+        [$best getName] [expr {$best_distance / double($dbu)}] [expr {$far ? ", halfway" : ""}]]
     incr index
 }
 
