@@ -202,8 +202,18 @@ $(lfe_top_hs_eco_start)/6_final.odb:
 
 lfe_top_hs_eco_run = ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' \
                      ECO_MEND_CELL=HB1xp67_ASAP7_75t_R ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
+# The clock ECO after it (flow/eco/clock_sinks.tcl), as C0's top's, sizes the buffers of
+# the partition feeds and the root pads either way while a clk_core sink lies outside 230
+# to 320 ps or a partition pin outside HS's pin window of 98 to 147 ps (the own check's,
+# tools/checks_hs.mk), less 0.5 ps, judged on the
+# extraction at SS; the tree builder's buffers stay.
+lfe_top_hs_clock_eco = ECO_CLOCK_WINDOW='230 320' ECO_CLOCK_PIN_WINDOW='98 147' ECO_CLOCK_GUARD=0.5 \
+                       ECO_CLOCK_CANDIDATES=paths ECO_CLOCK_SIZES='$(lfe_stage_hs_clock_sizes)' ECO_CLOCK_HOLD_LOSS=1 \
+                       ECO_CLOCK_SETUP_FLOOR=25 ECO_CLOCK_UPSIZE=1 \
+                       ECO_CLOCK_NAMES='*_clock_feed_* *_clock_pad_* clock_root_pad_*'
 $(eval $(call stage_key,$(lfe_top_hs_eco_results)/6_final.odb,$(addprefix $(lfe_top_hs_eco_start)/6_final.,odb spef sdc) \
-  $(ROOT)/flow/eco/b0.tcl $(ROOT)/constraints/lfe_top_hs.sdc $(lfe_top_hs_1_synth) $(lfe_top_hs_stage_views),lfe_top_hs_eco_run))
+  $(ROOT)/flow/eco/b0.tcl $(ROOT)/flow/eco/clock_sinks.tcl $(ROOT)/constraints/lfe_top_hs.sdc $(lfe_top_hs_1_synth) \
+  $(lfe_top_hs_stage_views),lfe_top_hs_eco_run lfe_top_hs_clock_eco))
 $(eval $(call stage_key_byproducts,$(lfe_top_hs_eco_results)/6_final.odb,$(addprefix $(lfe_top_hs_eco_results)/6_final.,def v spef)))
 $(lfe_top_hs_eco_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
@@ -217,6 +227,10 @@ $(lfe_top_hs_eco_results)/6_final.odb:
 	@last=$$(grep 'Number of violations' $(lfe_top_hs_eco_logs)/6_eco.log | tail -1); \
 	case "$$last" in *"violations = 0.") echo "lfe_top HS: routed without violations";; \
 	  *) echo "lfe_top HS: the router's last count is not zero: $$last"; rm -f $@; exit 1;; esac
+	ECO_START=$@ ECO_SPEF=$(@D)/6_final.spef ECO_SDC=$(ROOT)/constraints/lfe_top_hs.sdc $(lfe_top_hs_clock_eco) \
+	  $(lfe_top_hs_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/clock_sinks.tcl" \
+	  > $(lfe_top_hs_eco_logs)/6_clock.log 2>&1 || (tail -30 $(lfe_top_hs_eco_logs)/6_clock.log; rm -f $@; false)
+	@grep '^clock eco' $(lfe_top_hs_eco_logs)/6_clock.log
 
 $(eval $(call stage_key,$(lfe_top_hs_eco_results)/6_final.gds,$(lfe_top_hs_eco_results)/6_final.def \
   $(lfe_stage_hs_results)/6_final.gds $(lfe_stage_hs_views)/lfe_stage.lef))
