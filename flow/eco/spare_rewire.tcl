@@ -11,7 +11,19 @@ foreach corner {slow fast} {
     }
 }
 
-read_db $::env(ECO_START)
+# A DEF is read with the LEFs of the flow, so that the partition abstract is the one that
+# the ECO is made for; a partition ECO can draw new metal that the abstract counts into
+# its obstructions.
+if {[file extension $::env(ECO_START)] eq ".def"} {
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    read_def $::env(ECO_START)
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+} else {
+    read_db $::env(ECO_START)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(ECO_PREFIX)
@@ -126,6 +138,22 @@ foreach name $cleared {
         [$gate_net getName] $name $best [expr {$best_distance / $dbu}] $name [$own_net getName]]
 }
 
+# nets whose wires break a rule against the abstracts read, routed again with the changed
+# ones; a net of the clock among them is an error, as a changed one is
+set check_report $::env(REPORTS_DIR)/5_route_check.rpt
+detailed_route -check_only -output_drc $check_report -verbose 0
+set forced [dict create]
+set channel [open $check_report]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set forced $name 1
+        }
+    }
+}
+close $channel
+puts "eco $prefix: [drt::detailed_route_num_drvs] violations at the start, [dict size $forced] nets in them to route again: [lsort [dict keys $forced]]"
+
 # routing of the nets whose pins changed
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -135,11 +163,12 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [pins_of $net]} {
+    if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [pins_of $net]
+        && ![dict exists $forced $name]} {
         continue
     }
     if {[$net getSigType] eq "CLOCK"} {
-        error "clock net $name was changed"
+        error "clock net $name was changed or breaks a rule"
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
