@@ -151,14 +151,17 @@ c2_top_1_synth = $(ROOT)/flow/lfe_top_c2/config.mk $(lfe_top_c0_1_synth)
 c2_top_sdc = $(ROOT)/constraints/lfe_top_c2.sdc $(ROOT)/constraints/lfe_top_c0.sdc
 c2_top_stage_views = $(addprefix $(c2_stage_views)/,lfe_stage.lef lfe_stage_slow.lib lfe_stage_fast.lib)
 
-$(eval $(call stage_key,$(c2_top_results)/6_final.odb,$(addprefix $(c2_top_start)/6_final.,odb sdc) \
+# The ECO starts from C1's DEF, read with the partition's C2 abstract, whose obstructions
+# hold the M5 wire of C2's partition ECO; top nets that break a rule against it are routed
+# again with the changed ones.
+$(eval $(call stage_key,$(c2_top_results)/6_final.odb,$(addprefix $(c2_top_start)/6_final.,odb def sdc) \
   $(c2_top_eco)/registers.tcl $(c1_eco)/patch.tcl $(ROOT)/flow/eco/spare_rewire.tcl $(c2_top_sdc) $(c2_top_1_synth) \
   $(c2_top_stage_views)))
 $(eval $(call stage_key_byproducts,$(c2_top_results)/6_final.odb,$(addprefix $(c2_top_results)/6_final.,def v spef)))
 $(c2_top_results)/6_final.odb:
 	rm -f $(addprefix $(@D)/6_final.,odb def v spef gds)
 	mkdir -p $(@D) $(c2_top_logs) $(c2_top_reports)
-	ECO_START=$(c2_top_start)/6_final.odb ECO_OLD_PLAN=$(c1_eco)/patch.tcl ECO_REGISTERS=$(c2_top_eco)/registers.tcl ECO_PREFIX=c2 \
+	ECO_START=$(c2_top_start)/6_final.def ECO_OLD_PLAN=$(c1_eco)/patch.tcl ECO_REGISTERS=$(c2_top_eco)/registers.tcl ECO_PREFIX=c2 \
 	  ECO_SDC=$(ROOT)/constraints/lfe_top_c2.sdc \
 	  $(c2_top_flow) command OR_ARGS="-exit $(ROOT)/flow/eco/spare_rewire.tcl" \
 	  > $(c2_top_logs)/6_eco.log 2>&1 || (tail -30 $(c2_top_logs)/6_eco.log; rm -f $@; false)
