@@ -149,6 +149,14 @@ lfe_top_hs-timing:
 	  || (tail -20 $(lfe_top_hs_logs)/timing_$(STEP).log; false)
 	grep -E '^(worst slack|tns|cells|clock arrival|  [a-z])' $(lfe_top_hs_logs)/timing_$(STEP).log
 
+# clock arrivals and slack of the HS top as delivered, after its closing and clock ECOs
+.PHONY: lfe_top_hs-eco-timing
+lfe_top_hs-eco-timing:
+	$(lfe_top_hs_eco_flow) command OR_ARGS="-exit $(ROOT)/flow/top/report_clock.tcl" REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc \
+	  REPORT_SPEF=$(lfe_top_hs_eco_results)/6_final.spef > $(lfe_top_hs_eco_logs)/timing_6_final.log 2>&1 \
+	  || (tail -20 $(lfe_top_hs_eco_logs)/timing_6_final.log; false)
+	grep -E '^(worst slack|tns|cells|clock arrival|  [a-z])' $(lfe_top_hs_eco_logs)/timing_6_final.log
+
 # A0's routed databases and HS's own against the HS constraints, by path class
 # $(1) level, $(2) flow of the database, $(3) report name
 hs_grade_run = GRADE_DB=6_final GRADE_SDC=$(ROOT)/constraints/$(1)_hs.sdc $(2) command \
