@@ -347,32 +347,32 @@ register group of that report.
      - FF, min / mean / max (ps)
    * - ``clk_core`` pins of the four partitions
      - 4
-     - 112.5 / 120.5 / 128.3
-     - 72.4 / 80.8 / 87.6
+     - 112.7 / 120.5 / 128.4
+     - 72.6 / 80.8 / 87.7
    * - ``clk_core`` registers of the top
      - 2,981
-     - 248.7 / 268.9 / 289.9
-     - 163.1 / 174.8 / 193.6
+     - 247.6 / 268.0 / 283.7
+     - 163.6 / 174.2 / 189.6
    * - of which pixel port registers
      - 78
-     - 272.3 / 287.9 / 289.0
-     - 178.3 / 191.9 / 193.0
+     - 269.8 / 281.8 / 282.8
+     - 177.2 / 187.8 / 189.1
    * - of which weight port registers
      - 267
-     - 258.1 / 264.9 / 267.4
-     - 169.3 / 172.5 / 174.6
+     - 257.5 / 264.7 / 267.0
+     - 169.1 / 172.4 / 174.5
    * - of which feature port registers
      - 150
-     - 254.4 / 268.3 / 271.9
-     - 170.3 / 180.6 / 183.0
+     - 253.3 / 267.7 / 271.3
+     - 169.5 / 180.0 / 182.5
    * - staging SRAM clock pins
      - 4
-     - 253.7 / 268.2 / 281.9
-     - 168.6 / 178.4 / 187.6
+     - 253.2 / 256.1 / 260.8
+     - 168.2 / 174.7 / 183.2
    * - ``clk_reg`` registers
      - 270
-     - 68.9 / 70.9 / 72.0
-     - 41.5 / 43.0 / 43.9
+     - 69.0 / 71.1 / 72.3
+     - 41.5 / 43.1 / 44.0
 
 The registers inside the partitions come after their partition's clock pin by the
 partition's own insertion, which places them close to the top's registers. B0 keeps the
@@ -383,7 +383,7 @@ Port budgets
 
 The constraints count the external delay of every port from the clock arrival at the
 register nearest the mean of the top's registers on the port's clock. With the figures
-above that is about 269 ps at SS and 175 ps at FF for ``clk_core``, and about 71 ps and
+above that is about 268 ps at SS and 174 ps at FF for ``clk_core``, and about 71 ps and
 43 ps for ``clk_reg``. The chip must clock the registers on the far side of these ports
 at that arrival, measured from the block's clock pin. Any offset from it comes out
 of the external budget at that corner, which is why the insertion delay is part of the
@@ -599,8 +599,8 @@ pins. They are written without the driving cell of the constraints, as in A0, an
 external delays above count from the mean clock arrival at the port registers.
 
 The table gives the clock arrival from the block's clock pin in HS, measured as A0's with
-``make lfe_top_hs-timing STEP=6_final`` on the routed HS top of the clock run before its
-closing ECO, which keeps the clock tree.
+``make lfe_top_hs-eco-timing`` on the HS top of the clock run as delivered, after its
+closing ECO and the clock ECO that sizes its feed buffers.
 
 .. list-table::
    :header-rows: 1
@@ -612,37 +612,37 @@ closing ECO, which keeps the clock tree.
      - FF, min / mean / max (ps)
    * - ``clk_core`` pins of the four partitions
      - 4
-     - 111.8 / 122.8 / 135.4
-     - 72.0 / 82.5 / 92.9
+     - 112.8 / 122.4 / 132.4
+     - 72.6 / 82.3 / 91.2
    * - ``clk_core`` registers of the top
      - 2,981
-     - 250.4 / 261.8 / 273.7
-     - 159.6 / 171.2 / 193.1
+     - 252.7 / 262.5 / 269.8
+     - 161.1 / 171.7 / 189.3
    * - of which pixel port registers
      - 78
-     - 267.9 / 270.0 / 271.6
-     - 185.6 / 189.2 / 190.8
+     - 263.5 / 265.3 / 269.7
+     - 184.0 / 185.9 / 189.1
    * - of which weight port registers
      - 267
-     - 258.1 / 262.1 / 263.6
-     - 162.9 / 165.6 / 167.2
+     - 259.4 / 263.5 / 265.2
+     - 163.5 / 166.4 / 168.0
    * - of which feature port registers
      - 150
-     - 254.1 / 260.3 / 264.7
-     - 163.2 / 174.7 / 178.5
+     - 255.7 / 262.1 / 266.3
+     - 164.4 / 175.9 / 179.6
    * - staging SRAM clock pins
      - 4
-     - 248.3 / 263.9 / 277.1
-     - 162.8 / 178.9 / 192.7
+     - 250.0 / 255.0 / 260.2
+     - 164.0 / 177.7 / 191.7
    * - ``clk_reg`` registers
      - 270
-     - 65.8 / 68.3 / 70.3
-     - 38.1 / 41.3 / 43.6
+     - 65.8 / 68.3 / 70.5
+     - 38.1 / 41.3 / 43.7
 
 Both tops aim the middle of their ``clk_core`` registers at the centre of the 230 to
 320 ps window and their partition pins at that middle less the partition's mean
-insertion, so HS's registers come within a few ps of A0's: 7 ps earlier in the mean at
-SS. A partner of the block's stream ports that is clocked at A0's arrival sees that
+insertion, so HS's registers come within a few ps of A0's: 5.5 ps earlier in the mean
+at SS. A partner of the block's stream ports that is clocked at A0's arrival sees that
 difference as skew, which the HS port budgets leave to integration as in A0.
 
 The workload's power rises with the clock, from 190.7 mW in A0 to 211.2 mW in HS for the
@@ -693,8 +693,8 @@ accessed only where the shifting data selects them.
 The Liberty views of the C0 top carry the C0 layout's arcs, written without the
 constraints' driving cell as in A0. Every ``clk_core`` sink of the block, the partition
 registers and the staging SRAMs included, is clocked between 235.6 and 317.9 ps from
-the block's clock pin at SS, early to late with derates (A0: 232.5 to 310.7 ps), so a
-partner of the stream ports that is clocked at A0's arrival sees up to 7.2 ps more skew,
+the block's clock pin at SS, early to late with derates (A0: 231.4 to 304.6 ps), so a
+partner of the stream ports that is clocked at A0's arrival sees up to 13.3 ps more skew,
 which the port budgets leave to integration as in A0.
 
 The workload's power at TT falls from 190.7 mW in A0 to 103.4 mW for the whole block,

@@ -1024,7 +1024,7 @@ register falls inside the common window when the pins lie between 230 ps less th
 partition's earliest insertion and 320 ps less its latest. A0's table gave the pins
 110 to 140 ps, which is that bound for a partition that spans its whole 120 to 180 ps
 window. A0's partition spans 136.1 to 179.6 ps, so its pins may lie between 93.9 and
-140.4 ps, and the measured 104.8 to 137.2 ps meet that. For HS the bound is computed in
+140.4 ps, and the measured 105.0 to 137.4 ps meet that. For HS the bound is computed in
 the same way from the HS partition's measured insertion, and the top's own check holds
 the four pins to it. HS's partition is brought into its window by a clock ECO after
 routing (section Revision C0, Clock trees and windows) that may also take a tree buffer
