@@ -92,12 +92,14 @@ lfe_stage-b0: $(lfe_stage_b0_results)/6_final.gds $(lfe_stage_b0_view_files)
 # the A0 abstract that the A0 database holds. The top's list of barred cells names the HB
 # hold cells, which are freed for hold repair here, since they give about 28 ps for the
 # area of a BUFx2. Loads at the end of a wire across a partition get a buffer beside it
-# from 58 ps on, which sign-off reads as up to 83 ps.
+# from 58 ps on, which sign-off reads as up to 83 ps. scan_mode is free in the ECO, as at
+# C0's top: under case analysis its distribution was never repaired, and on the clock
+# run's A0 top two pins on it read 101.3 and 107.0 ps at sign-off against 90 ps.
 lfe_top_b0_flow += STAGE_LEF=$(lfe_stage_b0_views)/lfe_stage.lef STAGE_LIB=$(lfe_stage_b0_views)/lfe_stage_slow.lib \
                    STAGE_FAST_LIB=$(lfe_stage_b0_views)/lfe_stage_fast.lib STAGE_GDS=$(lfe_stage_b0_results)/6_final.gds
 eco_run_lfe_top = ECO_START=$(lfe_top_b0_start)/6_final.def ECO_NEW_ABSTRACTS=lfe_stage ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 \
                   ECO_HOLD_CELLS='HB*xp67_ASAP7_75t_R' ECO_MEND_CELL=HB1xp67_ASAP7_75t_R \
-                  ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58
+                  ECO_LONG_WIRE_CELL=BUFx12f_ASAP7_75t_R ECO_LONG_WIRE_SLEW=58 ECO_FREE_PORTS=scan_mode
 
 $(lfe_top_b0_results)/6_final.odb.key: $(lfe_stage_b0_view_files)
 
