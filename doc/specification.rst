@@ -701,30 +701,31 @@ output's budget. The constraints never counted them so, and the measured output 
 alone (clock to output, slew buffer, inverter and port buffer) takes 230 ps at SS, which
 that count would not have met with any tree.
 
-What the insertion must do is keep both sides of every boundary together. The partition
-is hardened first, and its registers come 142 to 170 ps after its clock pin at SS (the
-clock tree path of its timing view, at the middle of the view's slew axis). The top's
-clock reaches the four partition pins first and its own registers later, by about that
-much, so that the registers on both sides of each link are clocked together. If the top balanced only to the partitions'
-clock pins, the partition registers would lag the top's link registers by the
-partition's insertion (about 75 ps at FF). Each of the 4 x 292 partition inputs would
-then need about 70 ps of hold delay in the top, about seven BUFx2 cells or 600 um2,
-which is 40% of the top's estimated cell area against the 8% limit for hold buffers.
+What the insertion must do is keep both sides of every boundary together. The partition is
+hardened first, and its registers come 142 to 170 ps after its clock pin at SS (the clock
+tree path of its timing view, at the middle of the view's slew axis). The top's clock
+reaches the four partition pins first and its own registers later, by about that much, so
+that the registers on both sides of each link are clocked together. If the top balanced
+only to the partitions' clock pins, the partition registers would lag the top's link
+registers by the partition's insertion (about 75 ps at FF). Each of the 4 x 292 partition
+inputs would then need about 70 ps of hold delay in the top, about seven BUFx2 cells or
+600 um2, which is 40% of the top's estimated cell area against the 8% limit for hold
+buffers.
 
-The farthest partition pins lie about 260 um of route from the ``clk_core`` port, at
-the ends of the arms. Each pin is fed by a chain of buffers of its own from the port,
-laid along the free rows, and the farthest chains reach their pins at about 125 ps at SS.
-The tree builder builds the top's register tree without the partition pins, and the tree
-is then padded at its root until the middle of its registers lies at the window's
-centre. Every ``clk_core`` register of both levels is therefore aimed at 125 + 150 =
-275 ps, and the chains are padded at their heads so that each pin lies at the registers'
-middle less the partition's mean insertion. Each staging SRAM is clocked with the
-registers around it, through a buffer of its own fed from a tree net three levels above
-the registers, beside the SRAM or, where that net's driver lies more than 120 um away
-(the pixel SRAMs at the end of the upper arm), halfway to it. In HS a clock ECO after the
-top's closing ECO sizes the feed buffers and pads either way while a sink or a pin lies
-outside its window, as at C0's top. The window allows 30 ps of the tree's own spread and
-5% on-chip variation on each side.
+The farthest partition pins lie about 260 um of route from the ``clk_core`` port, at the
+ends of the arms. Each pin is fed by a chain of buffers of its own from the port, laid
+along the free rows, and the farthest chains reach their pins at about 125 ps at SS. The
+tree builder builds the top's register tree without the partition pins, and the tree is
+then padded at its root until the middle of its registers lies at the window's centre.
+Every ``clk_core`` register of both levels is therefore aimed at 125 + 150 = 275 ps, and
+the chains are padded at their heads so that each pin lies at the registers' middle less
+the partition's mean insertion. Each staging SRAM is clocked with the registers around it,
+through a buffer of its own fed from a tree net three levels above the registers, beside
+the SRAM or, where that net's driver lies more than 120 um away (the pixel SRAMs at the
+end of the upper arm), halfway to it. In HS a clock ECO after the top's closing ECO sizes
+the feed buffers and pads either way while a sink or a pin lies outside its window, as at
+C0's top. The window allows 30 ps of the tree's own spread and 5% on-chip variation on
+each side.
 
 .. list-table::
    :header-rows: 1

@@ -634,6 +634,83 @@ whose outline is recorded in Top outline.
      - 0
      - not recorded
      - 2,912.5
+   * - stage HSf
+     - ``lfe_stage``
+     - HS partition with its clock ECO, clock run
+     - GDS, sign-off
+     - +32.1
+     - 0
+     - +12.1
+     - not recorded
+     - 0
+     - not recorded
+     - 2,927.5
+   * - top F
+     - ``lfe_top``
+     - A0 top with the partition clock feeds, clock run
+     - GDS, sign-off
+     - +65.0
+     - 0
+     - +9.2
+     - not recorded
+     - 0
+     - not recorded
+     - 2,568.0
+   * - top B0f
+     - ``lfe_top``
+     - B0 ECO on top F, scan_mode free, clock run
+     - GDS, sign-off
+     - +64.0
+     - 0
+     - +7.0
+     - incremental
+     - 0
+     - not recorded
+     - 2,636.9
+   * - top HSf
+     - ``lfe_top``
+     - HS top with the feeds, closing and clock ECOs, clock run
+     - GDS, sign-off
+     - +72.7
+     - 0
+     - +5.5
+     - incremental
+     - 0
+     - not recorded
+     - 2,907.6
+   * - top C0f
+     - ``lfe_top``
+     - C0 top with the feeds, closing and clock ECOs, clock run
+     - GDS, sign-off
+     - +61.6
+     - 0
+     - +8.8
+     - incremental
+     - 0
+     - not recorded
+     - 3,003.3
+   * - top C1f
+     - ``lfe_top``
+     - revision C1 on top C0f, clock run
+     - GDS, sign-off
+     - +61.6
+     - 0
+     - +8.8
+     - incremental
+     - 0
+     - not recorded
+     - 3,003.3
+   * - top C2f
+     - ``lfe_top``
+     - revision C2 on top C1f with C2's abstract, clock run
+     - GDS, sign-off
+     - +61.6
+     - 0
+     - +8.8
+     - incremental
+     - 0
+     - not recorded
+     - 3,003.3
 
 Row top R3 is the top of the first whole sign-off run (Top route 02): no scan bypass of the reset
 synchronizers, port buffers held through repair, M6 and M7 straps at half the pitch, the
@@ -696,3 +773,10 @@ The mend run, after the register-reset and single-word mends, is recorded in
 clean clone and signed off with ``--record`` (rows stage M to top C2m, where setup, TNS and
 hold are the sign-off command's worst over both modes and the DRC count is sign-off's).
 Its figures replace the earlier ones in ``runs/signoff.csv``.
+
+The clock run, after the partition clock feeds were added to the tops, is recorded in
+``runs/clock_run.rst``: every level laid out again in a clean clone of commit 1fcbe6a and
+signed off with ``--record``, then the tops that the mends after it changed rebuilt and
+signed off again at 6f2bc0b and 06902f2 (rows stage HSf to top C2f, where setup, TNS and
+hold are the sign-off command's worst over both modes and the DRC count is sign-off's).
+Its figures replace the mend run's in ``runs/signoff.csv`` for every configuration.
