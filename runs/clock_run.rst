@@ -303,6 +303,13 @@ C0's pin windows, and a 50 pF load on ``reg_ack`` for the reset assertion), C1's
 C0's RTL, C2's benches on C1's RTL at both levels, and both moved releases of C2, each
 stopped by the assertion and by the bound checker.
 
+CI
+--
+
+A clean clone of commit 06902f2, the last commit that changes what CI builds, ran
+``.ci/run`` with an empty HOME, pinned to cores 0 to 6 beside run 2's sign-off and own
+checks: exit 0 in 47 minutes (2,810 s).
+
 Picture
 -------
 
