@@ -1,5 +1,5 @@
 Top route 03: clock insertion and the notch strip
-================================================
+=================================================
 
 The top was rebuilt on the partition of Stage route 04 (RTL without the row-end flags).
 Two misses of the signed-off top were open: its registers were clocked later than the
