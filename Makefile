@@ -75,14 +75,25 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 # targets, so that neither needs cores of its own.
 CI_FUNCTION_CONFIGS = lfe_top_c2 lfe_top_c1 lfe_top_c0 lfe_top lfe_stage_c2 lfe_stage_c0 lfe_stage
 
+# Added runs that CI holds, at the end of the queue, each passing and then failing on its
+# planted fault (tests/bench.mk): the strips of one row on the top with LFE_C0
+CI_ADDED_TESTS = lfe_top_c0.single_row
+
 ci-function: build-folder c1-sources c2-sources
-	$(MAKE) --no-print-directory -k -j $(ci_bench_slots) $(addprefix ci-bench-,$(CI_FUNCTION_CONFIGS)); status=$$?; \
-	for config in $(CI_FUNCTION_CONFIGS); do cat build/ci_function_$$config.log; done; exit $$status
+	$(MAKE) --no-print-directory -k -j $(ci_bench_slots) $(addprefix ci-bench-,$(CI_FUNCTION_CONFIGS)) \
+	  $(addprefix ci-added-,$(CI_ADDED_TESTS)); status=$$?; \
+	for config in $(CI_FUNCTION_CONFIGS); do cat build/ci_function_$$config.log; done; \
+	for test in $(CI_ADDED_TESTS); do cat build/ci_added_$$test.log; done; exit $$status
 
 # one bench with coverage and mutants in a slot of the benches' cores
 ci-bench-%: build-folder
 	taskset -c $(ci_bench_cpus) $(SIGNOFF) run signoff/$*.toml -j $(ci_bench_slot_cores) --only $(CI_FUNCTION_CHECKS) \
 	  --out build/signoff/ci_$* > build/ci_function_$*.log 2>&1
+
+# one added run and its failing case, one after the other in a slot of the benches' cores
+ci-added-%: build-folder c2-sources
+	$(MAKE) --no-print-directory -j 1 bench-added-$* bench-added-bad-$* ADDED_PREFIX="taskset -c $(ci_bench_cpus)" \
+	  ADDED_JOBS="-j $(ci_bench_slot_cores)" > build/ci_added_$*.log 2>&1
 
 ci-layout: synth-lfe_stage lfe_stage-ci lfe_stage-equiv lfe_stage-equiv-bad
 

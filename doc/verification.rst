@@ -276,14 +276,16 @@ With the down link stalled, the rate is checked on the rows after the stall ends
 mutant draws of C2 did not fall on the release logic, and the survivors are those of C0
 and C1.
 
-Register-reset and single-word runs
------------------------------------
+Added runs
+----------
 
-Two runs are added to the locked benches by patches in ``tests/bench/``, which make applies
-to copies. Each runs alone through the bench check on the RTL of A0 (also that of B0 and
-HS), C0 and C2 (``make bench-added``). ``make bench-added-bad`` plants each fault again on a
-copy of the RTL with a script from ``tests/cases/`` and requires the run to fail with its
-own message. Neither run is in CI or in the sign-off benches, whose top configurations
+Three runs are added to the locked benches by patches in ``tests/bench/``, which make
+applies to copies. Each runs alone through the bench check on the RTL of A0 (also that of
+B0 and HS), C0 and C2 (``make bench-added``). ``make bench-added-bad`` plants each fault
+on a copy of the RTL with a script from ``tests/cases/`` and requires the run to fail with
+its own message. CI holds the one-row run on C0's RTL, passing and with its fault
+planted (``make ci``); the other runs and revisions are not in CI, since each bench build
+takes four to seven minutes. None is in the sign-off benches, whose top configurations
 hold the limit of twelve runs.
 
 .. list-table::
@@ -299,16 +301,34 @@ hold the limit of twelve runs.
        within three cycles; the same 16 during a run, which must read ``BUSY`` and
        ``CORE_READY``; and after a register reset, which makes the configuration illegal,
        a ``START`` written in the first, second or third cycle at four phases each, which
-       must be refused with ``CFG_ERROR`` set.
+       must be refused with ``CFG_ERROR`` set. Planted fault: the status and acknowledge
+       synchronizers cleared by the register reset
+       (``status_cleared_by_register_reset.sed``).
+   * - top ``+test=single_row +seed=14``
+     - Strips of one row, the fewest ``ROWS`` that a legal configuration holds
+       (Interfaces and registers, section Legal configurations): two strips of 64 pixels
+       through four 1x1 layers of 16 channels, then ``ROWS`` of 0 refused, then three
+       strips of 45 pixels through 1x1 layers of stride 2, 1, 2 and 1 and four strips of
+       one pixel, both with the pixel and feature streams stalling. ``STATUS`` is read six
+       ``clk_reg`` cycles after each ``START``, where ``CFG_ERROR`` must be clear, and
+       must read 0x00010F02 after each run; every feature word is checked. Planted fault:
+       the strip rule refusing ``ROWS`` of 1 in place of 0 (``window_ctrl.sv`` line 142,
+       ``strip_of_one_row_refused.sed``).
    * - partition ``+test=single_word +seed=13``
      - With the whole strip held in the buffet, every output pixel of 3x3 stride 1 and 2
        and 5x5 stride 1 layers of 9 and of 1 input channel to 2 output channels is timed,
        and each interval must equal k^2 x Cin x ceil(Cout / LANES) for 9 channels and
        k^2 + 1 for one (Design specification, section Cycles per pixel of a stage).
+       Planted fault: a read held back in the cycle in which a held word leaves
+       (``read_held_while_word_leaves.sed``).
 
 What these runs leave out: a register reset during a core reset, the shrinks at row
 changes, the top-level chain with a pixel stream sent ahead of the start, and release
 phases within a simulator step of an edge. One seed fixes the phase between the clocks.
+The half of the one-row fault that drops the strip rule's refusal of ``ROWS`` of 0 cannot
+be seen at the ports: a stage 0 input of no rows is shorter than any kernel, so the
+stage rule of the same check sets ``CFG_ERROR`` in the same cycle (step 9 of the window
+controller's check) and ``+test=illegal`` reads the same ``STATUS``.
 
 Coverage and mutants
 --------------------
